@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 CANDIDATES ?= 1
-THREADS ?= 4
+THREADS ?= 8
 PDK_ROOT ?= /opt/pdk
 BUILD := build
 
@@ -32,10 +32,15 @@ PDN := $(BUILD)/pdn/$(TOP).odb
 PLACE := $(BUILD)/place/$(TOP).odb
 SCAN := $(BUILD)/scan/$(TOP).odb
 CTS := $(BUILD)/cts/$(TOP).odb
+ROUTE := $(BUILD)/route/$(TOP).odb
+FINAL := $(BUILD)/final/$(TOP).odb
+GDS := $(BUILD)/final/$(TOP).gds
+VIEWS := $(BUILD)/views/$(TOP)_ss_100C_1v60_aged.lib
+PYTHON := $(or $(PYTHON_EXE),python3)
 
-.PHONY: all grade synth floorplan pdn place scan cts clock_latency check_floorplan check_grade scan_shift_check latency_probe fourstate_check rtl_checks ci clean FORCE
+.PHONY: all grade synth floorplan pdn place scan cts route final gds views clock_latency clock_latency_routed clock_routes signal_layers layout_checks signoff check_floorplan check_grade scan_shift_check latency_probe fourstate_check rtl_checks ci clean FORCE
 
-all: cts
+all: gds views
 
 grade: $(GRADE)
 synth: $(NETLIST)
@@ -44,6 +49,10 @@ pdn: $(PDN)
 place: $(PLACE)
 scan: $(SCAN)
 cts: $(CTS)
+route: $(ROUTE)
+final: $(FINAL)
+gds: $(GDS)
+views: $(VIEWS)
 
 # Stamps
 # Each stage depends on a stamp that holds the hash of its inputs and
@@ -68,7 +77,19 @@ $(BUILD)/scan/inputs.sha: $(PLACE) FORCE
 	@$(STAMP) $@ flow/scan.tcl flow/common.tcl $(SDC) $(PLACE)
 
 $(BUILD)/cts/inputs.sha: $(SCAN) $(GRADE) FORCE
-	@$(STAMP) $@ flow/cts.tcl flow/clock_trunk.tcl flow/common.tcl $(SDC) $(SCAN) $(GRADE) $(GRADE_VIEWS)
+	@$(STAMP) $@ flow/cts.tcl flow/clock_nets.tcl flow/clock_trunk.tcl flow/common.tcl $(SDC) $(SCAN) $(GRADE) $(GRADE_VIEWS)
+
+$(BUILD)/route/inputs.sha: $(CTS) FORCE
+	@$(STAMP) $@ flow/route.tcl flow/common.tcl $(SDC) $(CTS) $(GRADE_VIEWS)
+
+$(BUILD)/final/inputs.sha: $(ROUTE) FORCE
+	@$(STAMP) $@ flow/final.tcl flow/common.tcl $(ROUTE) $(GRADE_VIEWS)
+
+$(BUILD)/gds/inputs.sha: $(FINAL) FORCE
+	@$(STAMP) $@ flow/gds.py $(FINAL) $(GRADE_VIEWS)
+
+$(BUILD)/views/inputs.sha: $(FINAL) FORCE
+	@$(STAMP) $@ flow/views.tcl flow/common.tcl $(SDC) $(FINAL) $(GRADE_VIEWS)
 
 # Stages
 $(GRADE): $(BUILD)/grade/inputs.sha
@@ -96,9 +117,47 @@ $(SCAN): $(BUILD)/scan/inputs.sha
 $(CTS): $(BUILD)/cts/inputs.sha
 	$(OPENROAD) -log $(BUILD)/cts/cts.log flow/cts.tcl
 
+$(ROUTE): $(BUILD)/route/inputs.sha
+	$(OPENROAD) -log $(BUILD)/route/route.log flow/route.tcl
+
+$(FINAL): $(BUILD)/final/inputs.sha
+	$(OPENROAD) -log $(BUILD)/final/final.log flow/final.tcl
+
+$(GDS): $(BUILD)/gds/inputs.sha
+	$(PYTHON) flow/gds.py | tee $(BUILD)/gds/gds.log
+
+# The views are written in a session of their own, at the slow corner alone.
+$(VIEWS): $(BUILD)/views/inputs.sha
+	$(OPENROAD) -log $(BUILD)/views/views.log flow/views.tcl
+
 # Insertion delay and skew over every register and macro clock pin
 clock_latency: $(CTS)
 	$(OPENROAD) -log $(BUILD)/cts/clock_latency.log scripts/clock_latency.tcl
+
+# The same on the routed design, with the slow corner's extracted parasitics
+clock_latency_routed: $(FINAL)
+	CHECK_DB=$(FINAL) CHECK_SPEF=$(BUILD)/route/slow.spef \
+	    $(OPENROAD) -log $(BUILD)/final/clock_latency.log scripts/clock_latency.tcl
+
+# Clock trunk layers and widths, and signal layers, on the final database
+clock_routes: $(FINAL)
+	CHECK_DB=$(FINAL) CHECK_REPORT=$(BUILD)/final/clock_routes.rpt \
+	    $(OPENROAD) -log $(BUILD)/final/clock_routes.log scripts/clock_routes.tcl
+
+signal_layers: $(FINAL)
+	CHECK_DB=$(FINAL) CHECK_REPORT=$(BUILD)/final/signal_layers.rpt \
+	    $(OPENROAD) -log $(BUILD)/final/signal_layers.log scripts/signal_layers.tcl
+
+layout_checks: clock_latency_routed clock_routes signal_layers check_floorplan scan_shift_check
+
+# Sign-off: the level from a clean checkout to GDS and views, the project's
+# own checks, then the full sign-off run. Each part runs even when an
+# earlier one fails, and the target fails if any did.
+signoff: $(GDS) $(VIEWS)
+	status=0; \
+	$(MAKE) -k layout_checks check_grade rtl_checks || status=1; \
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full || status=1; \
+	exit $$status
 
 # Scan shift through every chain, on the stitched netlist
 scan_shift_check: $(SCAN)
@@ -125,6 +184,6 @@ check_floorplan: $(PLACE)
 ci: check_grade check_floorplan
 
 clean:
-	rm -rf $(BUILD)/grade $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan $(BUILD)/cts
+	rm -rf $(foreach stage,grade synth floorplan pdn place scan cts route final gds views signoff,$(BUILD)/$(stage))
 
 FORCE:

@@ -117,10 +117,6 @@ proc clone_for_groups {inst output groups} {
     return [expr {[llength $groups] - 1}]
 }
 
-proc loads {net} {
-    return [lsearch -all -inline -not [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : ""}}] ""]
-}
-
 # Clock gate splitting
 # A clock gate drives its registers directly, and at the typical corner a
 # sky130_fd_sc_hd__sdlclkp_4 keeps a 150 ps clock slew only up to about six

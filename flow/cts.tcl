@@ -53,6 +53,7 @@ set tap_pitch 200
 set tap_max_gates 32
 set tap_max_registers 50
 set tap_min_registers 25
+source [file join [file dirname [info script]] clock_nets.tcl]
 source [file join [file dirname [info script]] clock_trunk.tcl]
 
 detailed_placement
@@ -290,32 +291,8 @@ connect_supplies
 # Non-default rule
 # Every clock net above the leaf buffers takes the trunk rule. Those are
 # found from each clock port down through the nets whose loads are all
-# buffers or inverters.
-proc nets_above_leaves {net} {
-    set pins [loads $net]
-    foreach pin $pins {
-        set cell [get_cells [[$pin getInst] getName]]
-        if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
-            return {}
-        }
-    }
-    set found [list $net]
-    foreach pin $pins {
-        foreach output [[$pin getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend found {*}[nets_above_leaves [$output getNet]]
-            }
-        }
-    }
-    return $found
-}
-
-set ndr_nets {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        lappend ndr_nets {*}[nets_above_leaves [[[ord::get_db_block] findBTerm [get_full_name $source]] getNet]]
-    }
-}
+# buffers or inverters (flow/clock_nets.tcl).
+set ndr_nets [clock_trunk_nets]
 foreach net $ndr_nets {
     $net setNonDefaultRule $ndr
 }

@@ -81,12 +81,18 @@ set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
-set trunk_nets {}
+
+# Trunk nets
+# The trunk rule is taken off until the trunk nets' own pass, because with
+# met5 out of reach their double-width met4 overflows the global routes.
+set trunk_rules {}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
-        lappend trunk_nets [$net getName]
+        dict set trunk_rules $net [$net getNonDefaultRule]
+        $net setNonDefaultRule NULL
     }
 }
+set trunk_nets [lmap net [dict keys $trunk_rules] {$net getName}]
 
 # Global route
 # Once a clock range reaches met5, this global router lets some signal nets
@@ -109,8 +115,9 @@ write_timing global
 # Repair
 # Global routes run longer than placement estimated, where they go around
 # the macros, so slew, setup and hold are repaired again at both corners.
-# As in the scan stage, the test nets are freed from case analysis while
-# design rules are repaired.
+# The test nets are freed from case analysis while design rules are
+# repaired, as in the scan stage. The flow SDC would free them for timing
+# repair too, which then chases test_mode paths that no mode has.
 #
 # Repair places some long-wire buffers over macros. The incremental global
 # route would then legalize them within 500 sites and stop, so congestion is
@@ -150,13 +157,36 @@ elapsed "antenna repair"
 # Trunk routes
 # The trunk nets, which carry the trunk rule, are routed on met4 and met5 in
 # a second pass over the final placement, diodes included. Only their guides
-# are kept. Where the rule does not fit, the router relaxes it (GRT-0273)
-# and the detailed router must then find room, so those nets are listed.
+# are kept. The global router gives the clock range to every clock net
+# without a register pin, which includes the nets into the clock gates, and
+# with all of those on met4 and met5 this pass overflowed for 14 minutes and
+# relaxed the rule on the spine. Every other net is therefore marked special
+# for this pass, which the global router skips, and unmarked after it. The
+# signal pass above leaves met4 at 6% and met5 empty, so the detailed router
+# has room for both. Where the rule does not fit, the router relaxes it
+# (GRT-0273) and the detailed router must then find room, so those nets are
+# listed.
 write_guides $out/signal.guide
+dict for {net rule} $trunk_rules {
+    $net setNonDefaultRule $rule
+}
+set skipped {}
+foreach net [[ord::get_db_block] getNets] {
+    if {![dict exists $trunk_rules $net] && ![$net isSpecial]} {
+        $net setSpecial
+        lappend skipped $net
+    }
+}
 set_routing_layers -signal $signal_layers -clock met4-met5
 utl::teeStringBegin
-global_route -congestion_iterations 100 -verbose
+global_route -congestion_iterations 100 -congestion_report_file $out/congestion_trunk.rpt -verbose
 set log [utl::teeStringEnd]
+foreach net $skipped {
+    $net clearSpecial
+}
+if {![regexp {Routed nets: (\d+)} $log -> routed] || $routed != [dict size $trunk_rules]} {
+    error "trunk pass routed [expr {[info exists routed] ? $routed : "no"}] nets, not the [dict size $trunk_rules] trunk nets"
+}
 set relaxed [regexp -all -inline -line {GRT-0273.*for net: (\S+)} $log]
 set channel [open $out/trunk_relaxed.rpt w]
 foreach {line net} $relaxed {
@@ -169,7 +199,7 @@ write_guides $out/trunk.guide
 set trunk_guides [read_guides_by_net $out/trunk.guide]
 set channel [open $out/route.guide w]
 dict for {net lines} [read_guides_by_net $out/signal.guide] {
-    if {$net in $trunk_nets} {
+    if {[dict exists $trunk_guides $net] && $net in $trunk_nets} {
         set lines [dict get $trunk_guides $net]
     }
     puts $channel "$net\n(\n[join $lines "\n"]\n)"
@@ -184,14 +214,17 @@ elapsed "trunk route"
 set route_options [list -output_drc $out/drc.rpt -verbose 1]
 set_routing_layers -signal met1-met5 -clock met4-met5
 detailed_route {*}$route_options
+write_db $out/$top.odb
 elapsed "detailed route"
 
 # Each repair after detailed routing costs another detailed route. The
-# diodes' connections are routed globally with met5 out of reach again.
+# global grid must reach met5 here, where the trunk wires lie (the router
+# aborts on wires above it), and overflow is allowed, which the detailed
+# router then clears.
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-    set_routing_layers -signal $signal_layers -clock met3-met4
-    repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 5 -ratio_margin 30
+    set_routing_layers -signal $signal_layers -clock met4-met5
+    repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 1 -ratio_margin 30 -allow_congestion
     set_routing_layers -signal met1-met5 -clock met4-met5
     detailed_route {*}$route_options
     incr rounds

@@ -29,37 +29,8 @@ foreach name [$reader eval {set clock_trunk_layers}] {
 interp delete $reader
 set reach [expr {round(2 * $gcell * $dbu)}]
 
-proc loads {net} {
-    return [lsearch -all -inline -not [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : ""}}] ""]
-}
-
-# Nets above the leaf buffers: from each clock port down through the nets
-# whose loads are all buffers or inverters
-proc nets_above_leaves {net} {
-    set pins [loads $net]
-    foreach pin $pins {
-        set cell [get_cells [[$pin getInst] getName]]
-        if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
-            return {}
-        }
-    }
-    set found [list $net]
-    foreach pin $pins {
-        foreach output [[$pin getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend found {*}[nets_above_leaves [$output getNet]]
-            }
-        }
-    }
-    return $found
-}
-
-set trunk {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        lappend trunk {*}[nets_above_leaves [[$block findBTerm [get_full_name $source]] getNet]]
-    }
-}
+source $root/flow/clock_nets.tcl
+set trunk [clock_trunk_nets]
 
 # Pin boxes of a net, grown by the reach
 proc pin_boxes {net} {

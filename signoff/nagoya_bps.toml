@@ -46,13 +46,13 @@ modes = ["func"]
 scheme = "synchroniser"
 from = ["u_ring_node.req", "u_bridge.ack", "u_core_reset.held", "u_ring_reset.held"]
 reason = "four-phase request and acknowledge, and each domain's released reset seen in the other domain, each through a two-flop synchronizer"
-modes = ["func"]
+modes = ["func", "shift"]
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.req_write", "u_ring_node.req_addr", "u_ring_node.req_wdata", "u_bridge.ack_status", "u_bridge.ack_rdata"]
 reason = "request and reply words, held stable from before the request or acknowledge rises until the handshake returns to idle, and taken only on the synchronized edge"
-modes = ["func"]
+modes = ["func", "shift"]
 
 # Scan ports in functional use: the last register of each chain drives
 # scan_out, and scan_in reaches the first one's scan input, so they keep the
