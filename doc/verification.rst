@@ -51,6 +51,11 @@ frame is random. Each file starts with a line that names its generator.
      - code pair and slot vectors of every pixel for ``CANDIDATES`` = N
    * - ``clamps_planes_cN.hex``
      - the 3072 plane words of the frame, ``{sof, eol, 0, plane}`` and data
+   * - ``straddle_writes.hex``, ``straddle_targets.hex``,
+       ``straddle_codes_cN.hex``, ``straddle_planes_cN.hex``
+     - the same for a second table written in hold, with breakpoint 28 at
+       0x2D3B and 29 at 0x8C00, and one line of targets on both sides of
+       bit 14 within band 28
 
 The files are rebuilt with ``python3 tests/cases/gen_cases.py``. The generator
 is seeded, so a second run gives the same files.
@@ -196,7 +201,10 @@ planes.
        contents. A core reset of one ring cycle while a map write crosses is
        answered ``ERROR`` and the entry is unchanged, and a core reset while a
        breakpoint write executes leaves the breakpoint at its reset value.
-       Frames then run again on the kept tables.
+       A header that arrives in core reset, with the pin released 8 ns before
+       the next ring edge, is answered ``ERROR`` because the core leaves reset
+       only at its second edge after that. Frames then run again on the kept
+       tables.
      - DR5
    * - ``ring_reset``
      - Ring reset after word 1 of a shadow write, with the rest of the packet
@@ -212,7 +220,8 @@ planes.
      - The writes and targets of ``tests/cases``. The bench first checks that
        its own solver gives the case planes, then the block's planes are
        compared word by word over two frames of three lines with 90%
-       ``pln_ready``.
+       ``pln_ready``. A second table then moves breakpoints 28 and 29 apart
+       across bit 14 and bit 15, and one-line frames are compared again.
      - DR6 (clamps, near-half fractions, ties)
 
 Results on the RTL
@@ -274,19 +283,104 @@ passes. Over four mutant draws the runs catch these:
      - 19 of 20
    * - ``--seed 1``
      - 30 of 30
-     - 17 of 20
+     - 18 of 20
    * - ``--seed 2``
-     - 28 of 30
+     - 29 of 30
      - 19 of 20
    * - ``--seed 3``
      - 28 of 30
      - 19 of 20
 
-Most survivors sit in the ring bridge and its synchronizers (a request flag
-and the reply registers loaded one cycle early or late, a first synchronizer
-stage without reset), where we found no port behaviour that tells them apart.
-One is the bit-15 generate of breakpoint comparator 28, which decides only
-when breakpoints 28 and 29 lie on either side of 32,768.
+Two directed steps catch mutants that the random runs miss. The second
+table of the clamps run moves breakpoint 28 below 0x4000 and breakpoint 29
+just above 0x8000, out of order with the rest, so band 28 covers both places
+where the top carry groups of comparator 28 decide. This catches the generate
+of bit 14 dropped from the group at bit 15 (``--seed 2``, number 28). Note that
+this mutant shows for a target with bit 14 set against a clear bit 14 of the
+breakpoint and an equal bit 15 (breakpoint 28 below 0x4000 with a target from
+0x4000 to 0x7FFF, or below 0xC000 with a target above it), and not at 32,768.
+The generator checks that the line holds enough targets
+of both kinds in both pixels of a pair. In the core_reset run, a header now
+arrives in core reset and the pin is released 8 ns before the next ring edge.
+The core leaves reset only at its second edge after that, so the request must
+be refused with ``ERROR``. A core reset synchronizer that is bypassed
+(``--seed 1``, number 90) executes the write instead:
+
+.. code-block:: text
+
+   ERROR 425011.0 ns [core_reset] status word 0x0001, expected 0x0003 (packet 607 word 14, address 0x200b)
+
+The second table fails on its first plane word with comparator 28 cut:
+
+.. code-block:: text
+
+   ERROR 381955.4 ns [clamps] plane word 6144 (segment 0, plane 0, word 0): got sof 1 eol 0 plane 0 data c3898a492084608a, expected sof 1 eol 0 plane 0 data c3818a4100044008
+
+The remaining survivors cannot be told apart at the ports with the specified
+clocks (core 75 MHz, ring 25 MHz), for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Draw, number
+     - Place and change
+     - Why no run catches it
+   * - default 9
+     - ``bps_ring_bridge.v:70``, ``keep_reply`` without ``req_seen``
+     - The bridge sends a one-cycle ``ack`` for a request whose ``req`` was
+       dropped by a ring reset. The pulse ends within five core cycles
+       (67 ns) of the reset, while the node is held in reset until the second
+       ring edge after ``ring_rst_n`` rises and samples ``ack`` one ring cycle
+       after that, at least 80 ns after the reset. It would show only with a
+       core period above 16 ns.
+   * - default 20, seed 2 number 15
+     - ``bps_sync2.v:11``, ``u_ring_node.u_ack_sync.meta`` without reset
+     - The first stage matters only if ``ack`` is still high at the ring edge
+       that releases the node from reset. After a ring reset drops ``req``,
+       ``ack`` falls within three core cycles, and that edge comes more than
+       one ring cycle after the reset. Three core cycles at 75 MHz are exactly
+       one ring cycle, so the window is empty (the bench's 13.333 ns leaves it
+       1 ps short). A core clock slower than a third of the ring clock would
+       open it.
+   * - default 104, seed 3 number 95
+     - ``bps_ring_bridge.v:113``, load of ``ack_status`` and ``ack_rdata``
+       inverted (104) or in every cycle (95)
+     - The reply registers take their value one core cycle after ``ack``
+       rises, or all the time. ``reg_status`` and ``reg_rdata`` hold until the
+       next access, which cannot start before the handshake is idle, and the
+       node takes the reply at the third ring edge after ``ack`` rises, more
+       than 80 ns later.
+   * - seed 2 number 90
+     - ``bps_ring_bridge.v:108``, ``reg_wdata`` loaded in every cycle except
+       the start
+     - ``req_wdata`` is loaded at word 2 of the packet, a ring cycle before
+       ``req`` rises, and held until the handshake is idle, so ``bps_regs``
+       sees the same data.
+   * - seed 1 number 91
+     - ``bps_ring_bridge.v:72``, ``reg_req`` without reset
+     - ``reg_req`` can stay high until the first core edge of a core reset.
+       Every register that it enables in ``bps_regs`` has an asynchronous
+       reset, and the flip-flops without one are used only under ``tbl_req``
+       or ``quick_done``, which are held in reset. The reset spans at least
+       two core edges, so ``reg_req`` is low again at release.
+   * - seed 1 number 105
+     - ``bps_plane_buffer.v:79``, ``slot_sof[2]`` never loaded
+     - In the RTL slot 2 is only ever loaded with 0. Frames are whole
+       2048-pixel lines and the input stage stops only at a frame boundary,
+       so the first segment of every frame lands in slot 0.
+   * - seed 3 number 8
+     - ``bps_clock_gate.v:9``, clock of the gate of FIFO entry 4 inverted
+     - The entry loads at the falling edge instead of the next rising edge,
+       with the same data, because the enable and ``push_data`` come from
+       flip-flops. The credits keep the entry free of unread pairs when it is
+       written, and ``head_valid`` is low while the FIFO is empty.
+   * - seed 3 number 17
+     - ``bps_lane.v:41``, ``u_lane1.valid_pipe`` without reset
+     - Lane 1's ``pair_valid`` is not connected, and its ``valid_pipe`` only
+       starts port 1 reads of the level and map SRAMs. After a core reset the
+       stale bits cause a few reads in the first nine cycles, when no pair is
+       in the lanes, and every later pair reads its own data.
 
 Our own scripts
 ---------------

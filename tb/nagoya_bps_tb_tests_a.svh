@@ -1,5 +1,7 @@
 // Runs: workload, backpressure, clamps
 
+    logic [71:0] case_planes [CASE_PAIRS];
+
     class bench_runs_a extends bench_setup;
 
         static task test_workload();
@@ -71,42 +73,32 @@
                 fail($sformatf("%0d plane words for %0d pairs", words_checked, pairs_processed));
         endtask
 
-        // Directed solver cases written by tests/cases/gen_cases.py
-        static task test_clamps();
+        // Mirrored register writes of a case file, up to the first unread entry
+        static task apply_case_writes(string file, output int count);
             logic [31:0] writes [1024];
-            logic [71:0] planes [CASE_PAIRS];
-            int count;
-            int pairs;
-
-            deadline_ns = 3.0e6;
             /*verilator unroll_disable*/
             for (int i = 0; i < 1024; i++)
                 writes[i] = 32'hffff_ffff;
-            $readmemh("tests/cases/clamps_writes.hex", writes);
-            $readmemh("tests/cases/clamps_targets.hex", src_file_pairs);
-            $readmemh($sformatf("tests/cases/clamps_planes_c%0d.hex", CANDIDATES), planes);
-
-            bench_reset();
+            $readmemh(file, writes);
             count = 0;
             while (count < 1024 && writes[count] !== 32'hffff_ffff) begin
                 void'(reg_set(writes[count][31:16], writes[count][15:0]));
                 count++;
             end
             ring_drain();
-            pairs = int'(m_lines) * LINE_PAIRS;
-            if (count < 400 || pairs > CASE_PAIRS)
-                fail($sformatf("case file gives %0d table writes and %0d pairs", count, pairs));
+        endtask
 
-            // the bench's own solver must agree with the model's planes
+        // The bench's own solver must agree with the model's planes for the case targets
+        static task check_case_planes(int pairs, bit use_shadow);
             /*verilator unroll_disable*/
             for (int pair = 0; pair < pairs; pair++) begin
                 logic [31:0] vectors;
                 int pixel;
                 pixel = 2 * (pair % LINE_PAIRS);
-                vectors = ref_solve(src_file_pairs[pair][15:0], 1'b1);
+                vectors = ref_solve(src_file_pairs[pair][15:0], use_shadow);
                 line_premod[pixel] = vectors[15:0];
                 line_primary[pixel] = vectors[31:16];
-                vectors = ref_solve(src_file_pairs[pair][31:16], 1'b1);
+                vectors = ref_solve(src_file_pairs[pair][31:16], use_shadow);
                 line_premod[pixel + 1] = vectors[15:0];
                 line_primary[pixel + 1] = vectors[31:16];
                 if (pair % LINE_PAIRS == LINE_PAIRS - 1) begin
@@ -117,10 +109,28 @@
             end
             /*verilator unroll_disable*/
             for (int word = 0; word < pairs; word++)
-                if (exp_planes[word] !== {planes[word][71:70], planes[word][68:0]})
+                if (exp_planes[word] !== {case_planes[word][71:70], case_planes[word][68:0]})
                     fail($sformatf("bench: word %0d of the case planes is %h, the bench gives %h",
-                                   word, planes[word], exp_planes[word]));
+                                   word, case_planes[word], exp_planes[word]));
             exp_planes.delete();
+        endtask
+
+        // Directed solver cases written by tests/cases/gen_cases.py
+        static task test_clamps();
+            int count;
+            int pairs;
+            int words_before;
+
+            deadline_ns = 3.0e6;
+            $readmemh("tests/cases/clamps_targets.hex", src_file_pairs);
+            $readmemh($sformatf("tests/cases/clamps_planes_c%0d.hex", CANDIDATES), case_planes);
+
+            bench_reset();
+            apply_case_writes("tests/cases/clamps_writes.hex", count);
+            pairs = int'(m_lines) * LINE_PAIRS;
+            if (count < 400 || pairs > CASE_PAIRS)
+                fail($sformatf("case file gives %0d table writes and %0d pairs", count, pairs));
+            check_case_planes(pairs, 1'b1);
 
             src_lines = int'(m_lines);
             request_run();
@@ -134,6 +144,30 @@
             wait_planes_out();
             if (words_checked != 2 * pairs)
                 fail($sformatf("%0d plane words, expected %0d", words_checked, 2 * pairs));
+            request_hold();
+            wait_hold();
+
+            // breakpoint 28 moved below 0x4000 and 29 above 0x8000 in hold, then one-line frames
+            $readmemh("tests/cases/straddle_targets.hex", src_file_pairs);
+            $readmemh($sformatf("tests/cases/straddle_planes_c%0d.hex", CANDIDATES), case_planes);
+            apply_case_writes("tests/cases/straddle_writes.hex", count);
+            pairs = int'(m_lines) * LINE_PAIRS;
+            if (count != 3 || pairs != LINE_PAIRS || m_threshold[28] >= 16'h4000 || m_threshold[29] < 16'h8000)
+                fail($sformatf("straddle file gives %0d writes, %0d pairs, breakpoints 0x%04h and 0x%04h",
+                               count, pairs, m_threshold[28], m_threshold[29]));
+            check_case_planes(pairs, 1'b0);
+
+            words_before = words_checked;
+            src_lines = int'(m_lines);
+            source_start_at(0, 0, 0);
+            src_frames_max = 2;
+            request_run();
+            check_status();
+            wait_frames(frames_done + 2);
+            wait_planes_out();
+            if (words_checked - words_before != 2 * pairs)
+                fail($sformatf("%0d plane words after the breakpoint change, expected %0d",
+                               words_checked - words_before, 2 * pairs));
             request_hold();
             wait_hold();
         endtask

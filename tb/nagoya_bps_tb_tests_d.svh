@@ -79,6 +79,19 @@
             reg_read(A_MAP + 16'd11, kept);
             check_status();
 
+            // header in core reset, pin released 8 ns before the next ring edge
+            // The core leaves reset at its second edge after the pin rises, which is after
+            // that ring edge, so the node must refuse the request at edge 3 with ERROR.
+            drive_core_reset(1'b0, 1.0);
+            model_core_reset();
+            repeat (2) @(posedge ring_clk);
+            id = post_write(A_MAP + 16'd11, ~kept, ST_ERROR);
+            drive_core_reset(1'b1, RING_PERIOD_NS - 8.0, id, 0);
+            ring_drain();
+            repeat (4) @(posedge ring_clk);
+            reg_read(A_MAP + 16'd11, kept);
+            check_status();
+
             // a core reset while a write executes: the write is never done after the reset
             id = post_write(A_THRESHOLD + 16'd9, 16'h1234, ANY);
             drive_core_reset(1'b0, 20.0, id, 4);

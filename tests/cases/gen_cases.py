@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Writes the directed solver cases (clamps_*.hex) that the clamps bench run reads."""
+"""Writes the directed solver cases (clamps_*.hex, straddle_*.hex) that the clamps bench run reads."""
 
+import copy
 import os
 import random
 import sys
@@ -23,6 +24,13 @@ TICK = 60
 
 # distances from a breakpoint for the boundary targets
 BOUNDARY_DELTAS = [0, -1, 1, -2, 2, -3, 4, -8, 16, -64, 256, -1024]
+
+# Second table of the clamps run. Breakpoint 28 is moved below 0x4000, out of order with
+# the rest, and 29 to just above 0x8000, so band 28 spans both points where the top carry
+# groups of comparator 28 decide (bit 14 set against an equal bit 15, and bit 15 set).
+STRADDLE_INDEX = 28
+STRADDLE_THRESHOLDS = (0x2D3B, 0x8C00)
+STRADDLE_BAND_TARGETS = 400
 
 # premodulator level of each breakpoint band; neighbouring bands differ, and so do band 0
 # and the level below every breakpoint, so that every comparator decides a level
@@ -150,6 +158,53 @@ def boundary_targets(tables):
     return sorted(values)
 
 
+def straddle_tables(tables):
+    straddle = copy.deepcopy(tables)
+    straddle.threshold[STRADDLE_INDEX], straddle.threshold[STRADDLE_INDEX + 1] = STRADDLE_THRESHOLDS
+    return straddle
+
+
+def level_without(tables, target, index):
+    level = 0
+    for position in range(32):
+        if position != index and target >= tables.threshold[position]:
+            level = tables.level[position]
+    return level
+
+
+def straddle_pairs(tables, generator):
+    """One line for the straddle table. Both breakpoints, 0x4000 and 0x8000 at small
+    distances and with bits inverted, and targets spread over band 28, each filling both
+    pixels of its pair. The rest of the line is random."""
+    low, high = STRADDLE_THRESHOLDS
+    values = set()
+    for point in (low, high, 0x4000, 0x8000):
+        for delta in BOUNDARY_DELTAS:
+            values.add(min(max(point + delta, 0), 0xFFFF))
+        for position in range(16):
+            values.add(point ^ (1 << position))
+            values.add(point ^ ((2 << position) - 1))
+    values |= set(spread(list(range(low, high)), STRADDLE_BAND_TARGETS))
+    both = sorted(values)
+
+    # targets whose level comes from comparator 28 alone, by its two top carry groups
+    deciding = [target for target in both
+                if model.premod_level(tables, target) != level_without(tables, target, STRADDLE_INDEX)]
+    top = [target for target in deciding if target >> 15 and not low >> 15]
+    next_down = [target for target in deciding
+                 if target >> 15 == low >> 15 and (target >> 14) & 1 and not (low >> 14) & 1]
+    print(f"{'straddle':14s} {len(both):6d} pairs {len(top):5d} on bit 15 {len(next_down):5d} on bit 14")
+    if len(top) < 16 or len(next_down) < 16:
+        raise SystemExit("gen_cases: too few straddle targets decided by comparator 28")
+
+    room = model.LINE_PIXELS - 2 * len(both)
+    singles = [generator.randrange(0x10000) for _ in range(room)]
+    pairs = [(value, value) for value in both]
+    pairs += [(singles[2 * index], singles[2 * index + 1]) for index in range(room // 2)]
+    generator.shuffle(pairs)
+    return pairs
+
+
 def spread(values, count):
     if len(values) <= count:
         return list(values)
@@ -192,6 +247,17 @@ def write_file(name, lines):
             handle.write(line + "\n")
 
 
+def write_solutions(prefix, tables, targets):
+    for candidates in (1, 2, 3):
+        solutions, words = model.frame_words(tables, targets, candidates)
+        write_file(f"{prefix}_codes_c{candidates}.hex",
+                   [f"{s.premod_code:02x}{s.primary_code:02x}{s.premod_slots:04x}{s.primary_slots:04x}"
+                    for s in solutions])
+        write_file(f"{prefix}_planes_c{candidates}.hex",
+                   [f"{(sof << 7) | (eol << 6) | plane:02x}{data:016x}"
+                    for sof, eol, plane, data in words])
+
+
 def main():
     generator = random.Random(SEED)
     tables, levels = build_tables()
@@ -205,14 +271,17 @@ def main():
                                      for address, data in register_writes(tables, levels, sched)])
     write_file("clamps_targets.hex", [f"{later:04x}{earlier:04x}" for earlier, later in pairs])
 
-    for candidates in (1, 2, 3):
-        solutions, words = model.frame_words(tables, targets, candidates)
-        write_file(f"clamps_codes_c{candidates}.hex",
-                   [f"{s.premod_code:02x}{s.primary_code:02x}{s.premod_slots:04x}{s.primary_slots:04x}"
-                    for s in solutions])
-        write_file(f"clamps_planes_c{candidates}.hex",
-                   [f"{(sof << 7) | (eol << 6) | plane:02x}{data:016x}"
-                    for sof, eol, plane, data in words])
+    write_solutions("clamps", tables, targets)
+
+    # straddle table, written in hold after the clamps frames, one line per frame
+    straddle = straddle_tables(tables)
+    pairs = straddle_pairs(straddle, random.Random(SEED + 1))
+    targets = [target for pair in pairs for target in pair]
+    write_file("straddle_writes.hex", [f"{0x0100 + index:04x}{straddle.threshold[index]:04x}"
+                                       for index in (STRADDLE_INDEX, STRADDLE_INDEX + 1)]
+               + [f"{0x000A:04x}{1:04x}"])
+    write_file("straddle_targets.hex", [f"{later:04x}{earlier:04x}" for earlier, later in pairs])
+    write_solutions("straddle", straddle, targets)
     return 0
 
 
