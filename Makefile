@@ -33,12 +33,13 @@ PLACE := $(BUILD)/place/$(TOP).odb
 SCAN := $(BUILD)/scan/$(TOP).odb
 CTS := $(BUILD)/cts/$(TOP).odb
 ROUTE := $(BUILD)/route/$(TOP).odb
+ECO := $(BUILD)/eco/$(TOP).odb
 FINAL := $(BUILD)/final/$(TOP).odb
 GDS := $(BUILD)/final/$(TOP).gds
 VIEWS := $(BUILD)/views/$(TOP)_ss_100C_1v60_aged.lib
 PYTHON := $(or $(PYTHON_EXE),python3)
 
-.PHONY: all grade synth floorplan pdn place scan cts route final gds views clock_latency clock_latency_routed clock_routes signal_layers layout_checks signoff check_floorplan check_grade scan_shift_check latency_probe fourstate_check rtl_checks ci clean FORCE
+.PHONY: all grade synth floorplan pdn place scan cts route eco final gds views clock_latency clock_latency_routed clock_routes signal_layers layout_checks signoff check_floorplan check_grade scan_shift_check latency_probe fourstate_check rtl_checks ci clean FORCE
 
 all: gds views
 
@@ -50,6 +51,7 @@ place: $(PLACE)
 scan: $(SCAN)
 cts: $(CTS)
 route: $(ROUTE)
+eco: $(ECO)
 final: $(FINAL)
 gds: $(GDS)
 views: $(VIEWS)
@@ -77,13 +79,16 @@ $(BUILD)/scan/inputs.sha: $(PLACE) FORCE
 	@$(STAMP) $@ flow/scan.tcl flow/common.tcl $(SDC) $(PLACE)
 
 $(BUILD)/cts/inputs.sha: $(SCAN) $(GRADE) FORCE
-	@$(STAMP) $@ flow/cts.tcl flow/clock_nets.tcl flow/clock_trunk.tcl flow/common.tcl $(SDC) $(SCAN) $(GRADE) $(GRADE_VIEWS)
+	@$(STAMP) $@ flow/cts.tcl flow/corners.tcl flow/clock_nets.tcl flow/clock_trunk.tcl flow/common.tcl $(SDC) $(SCAN) $(GRADE) $(GRADE_VIEWS)
 
 $(BUILD)/route/inputs.sha: $(CTS) FORCE
-	@$(STAMP) $@ flow/route.tcl flow/common.tcl $(SDC) $(CTS) $(GRADE_VIEWS)
+	@$(STAMP) $@ flow/route.tcl flow/corners.tcl flow/clock_nets.tcl flow/common.tcl $(SDC) $(CTS) $(GRADE_VIEWS)
 
-$(BUILD)/final/inputs.sha: $(ROUTE) FORCE
-	@$(STAMP) $@ flow/final.tcl flow/common.tcl $(ROUTE) $(GRADE_VIEWS)
+$(BUILD)/eco/inputs.sha: $(ROUTE) FORCE
+	@$(STAMP) $@ flow/eco.tcl flow/corners.tcl flow/common.tcl $(SDC) $(ROUTE) $(GRADE_VIEWS)
+
+$(BUILD)/final/inputs.sha: $(ECO) FORCE
+	@$(STAMP) $@ flow/final.tcl flow/common.tcl $(ECO) $(GRADE_VIEWS)
 
 $(BUILD)/gds/inputs.sha: $(FINAL) FORCE
 	@$(STAMP) $@ flow/gds.py $(FINAL) $(GRADE_VIEWS)
@@ -120,6 +125,11 @@ $(CTS): $(BUILD)/cts/inputs.sha
 $(ROUTE): $(BUILD)/route/inputs.sha
 	$(OPENROAD) -log $(BUILD)/route/route.log flow/route.tcl
 
+# One session a mode: the functional mode, then the shift mode's hold
+$(ECO): $(BUILD)/eco/inputs.sha
+	MODE=func $(OPENROAD) -log $(BUILD)/eco/func.log flow/eco.tcl
+	MODE=shift $(OPENROAD) -log $(BUILD)/eco/shift.log flow/eco.tcl
+
 $(FINAL): $(BUILD)/final/inputs.sha
 	$(OPENROAD) -log $(BUILD)/final/final.log flow/final.tcl
 
@@ -136,7 +146,7 @@ clock_latency: $(CTS)
 
 # The same on the routed design, with the slow corner's extracted parasitics
 clock_latency_routed: $(FINAL)
-	CHECK_DB=$(FINAL) CHECK_SPEF=$(BUILD)/route/slow.spef \
+	CHECK_DB=$(FINAL) CHECK_SPEF=$(BUILD)/eco/slow.spef \
 	    $(OPENROAD) -log $(BUILD)/final/clock_latency.log scripts/clock_latency.tcl
 
 # Clock trunk layers and widths, and signal layers, on the final database
@@ -184,6 +194,6 @@ check_floorplan: $(PLACE)
 ci: check_grade check_floorplan
 
 clean:
-	rm -rf $(foreach stage,grade synth floorplan pdn place scan cts route final gds views signoff,$(BUILD)/$(stage))
+	rm -rf $(foreach stage,grade synth floorplan pdn place scan cts route eco final gds views signoff,$(BUILD)/$(stage))
 
 FORCE:

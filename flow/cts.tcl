@@ -6,24 +6,10 @@ file mkdir $out
 read_db $build/scan/$top.odb
 
 # Corners
-# Repair sees the slow and the fast corner together. The fast corner takes
-# the kit's min-corner wire RC, derived as set_kit_rc derives the max one.
-define_corners slow fast
-read_liberty -corner slow $slow_liberty
-read_liberty -corner fast $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-foreach sram $srams {
-    read_liberty -corner slow $grade/$sram.lib
-    read_liberty -corner fast $grade/$sram.lib
-}
+# Repair sees the slow and the fast corner together.
+source [file join [file dirname [info script]] corners.tcl]
 read_constraints $sdc_func
-set_kit_rc
-set_layer_rc -corner fast -layer li1 -resistance 2.557e-02 -capacitance 1.037e-04
-set_layer_rc -corner fast -layer met1 -resistance 4.684e-04 -capacitance 1.561e-04
-set_layer_rc -corner fast -layer met2 -resistance 4.684e-04 -capacitance 1.542e-04
-set_layer_rc -corner fast -layer met3 -resistance 6.349e-05 -capacitance 1.550e-04
-set_layer_rc -corner fast -layer met4 -resistance 6.349e-05 -capacitance 1.563e-04
-set_layer_rc -corner fast -layer met5 -resistance 7.179e-06 -capacitance 9.288e-05
-set_wire_rc -signal -layer met2
+set_corner_rc
 
 # Clock nets above the leaf buffers run on met4 and met5 only, vertical on
 # met4 and horizontal on met5, so they are estimated that way. The grade's
@@ -138,7 +124,7 @@ foreach net $register_taps {
     set groups [split_pins $leaves [expr {int(ceil([llength $leaves] / double($match_fanout)))}] [expr {round($match_spread * $dbu)}]]
     foreach group $groups {
         set match [place_cell $match_master "clock_match_$matches" {*}[centroid $group]]
-        set match_net [clock_net "clock_match_$matches"]
+        set match_net [clock_net "clock_match_out_$matches"]
         [$match findITerm A] connect $net
         [$match findITerm X] connect $match_net
         foreach pin $group {
@@ -293,6 +279,19 @@ connect_supplies
 # found from each clock port down through the nets whose loads are all
 # buffers or inverters (flow/clock_nets.tcl).
 set ndr_nets [clock_trunk_nets]
+
+# Verilog has one name space for a module's nets and instances, so a net
+# named as an instance makes the written netlist unreadable.
+set instance_names {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set instance_names [$inst getName] 1
+}
+set clashes [lmap net [[ord::get_db_block] getNets] {
+    expr {[dict exists $instance_names [$net getName]] ? [$net getName] : [continue]}
+}]
+if {[llength $clashes]} {
+    error "[llength $clashes] nets are named as instances, such as [lrange $clashes 0 4]"
+}
 foreach net $ndr_nets {
     $net setNonDefaultRule $ndr
 }

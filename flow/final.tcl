@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 set out $build/final
 file mkdir $out
 
-read_db $build/route/$top.odb
+read_db $build/eco/$top.odb
 set block [ord::get_db_block]
 
 # Fill

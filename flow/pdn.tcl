@@ -31,6 +31,16 @@ foreach inst [sram_instances] {
     }
 }
 set spine [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
+
+# The gap's centre must lie on a met5 track. The trunk rule leaves a window
+# of only 2.4 um for the wire's centre in a 12 um gap, and with the gap
+# centred on the band the nearest tracks missed it by 0.5 um, so the
+# detailed router put the trunk's horizontal runs on met3.
+set met5_tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer met5]]
+lassign [$met5_tracks getGridPatternY 0] track_origin - track_step
+set track_origin [expr {$track_origin / double($dbu)}]
+set track_step [expr {$track_step / double($dbu)}]
+set spine [expr {$track_origin + round(($spine - $track_origin) / $track_step) * $track_step}]
 set half_pitch [expr {$met5_pitch / 2.0}]
 set met5_offset [expr {fmod($spine - [$core yMin] / double($dbu) - $half_pitch / 2.0, $half_pitch)}]
 set met5_offset [expr {$met5_offset < $strap_width ? $met5_offset + $half_pitch : $met5_offset}]

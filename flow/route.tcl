@@ -9,52 +9,13 @@ proc elapsed {step} {
     puts [format "route: %s at %.1f min" $step [expr {([clock seconds] - $started) / 60.0}]]
 }
 
-# Corners
-# The SRAMs have only a typical view, which serves both corners under the
-# grade's derates.
-define_corners slow fast
-read_liberty -corner slow $slow_liberty
-read_liberty -corner fast $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-foreach sram $srams {
-    read_liberty -corner slow $grade/$sram.lib
-    read_liberty -corner fast $grade/$sram.lib
-}
-
+source [file join [file dirname [info script]] corners.tcl]
 read_db $build/cts/$top.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
-
-# Wire RC
-# The fast corner takes the kit's min-corner values, as in the clock stage.
-set_kit_rc
-set_layer_rc -corner fast -layer li1 -resistance 2.557e-02 -capacitance 1.037e-04
-set_layer_rc -corner fast -layer met1 -resistance 4.684e-04 -capacitance 1.561e-04
-set_layer_rc -corner fast -layer met2 -resistance 4.684e-04 -capacitance 1.542e-04
-set_layer_rc -corner fast -layer met3 -resistance 6.349e-05 -capacitance 1.550e-04
-set_layer_rc -corner fast -layer met4 -resistance 6.349e-05 -capacitance 1.563e-04
-set_layer_rc -corner fast -layer met5 -resistance 7.179e-06 -capacitance 9.288e-05
+set_corner_rc
 set_kit_dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
-proc write_timing {stage} {
-    global out
-    set report $out/timing_$stage.rpt
-    set channel [open $report w]
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        set setup [sta::worst_slack_scene $scene max]
-        set line [format "%s: setup wns %s tns %s, hold worst %s" $corner \
-            [sta::format_time [expr {min($setup, 0.0)}] 3] \
-            [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 3] \
-            [sta::format_time [sta::worst_slack_scene $scene min] 3]]
-        puts $channel $line
-        puts "route: $stage, $line"
-    }
-    close $channel
-    report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} >> $report
-    report_checks -path_delay min -scenes fast -group_path_count 5 >> $report
-    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-}
 
 # Guide files, as {net lines} by net
 proc read_guides_by_net {file} {
@@ -110,7 +71,7 @@ close $channel
 elapsed "global route"
 
 estimate_parasitics -global_routing
-write_timing global
+write_timing $out route global
 
 # Repair
 # Global routes run longer than placement estimated, where they go around
@@ -142,7 +103,7 @@ global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing
-write_timing repaired
+write_timing $out route repaired
 elapsed "repair"
 
 # Antennas
@@ -248,15 +209,6 @@ report_wire_length -net * -detailed_route -summary
 write_db $out/$top.odb
 
 # Extraction
-# sky130A's calibre rules, max at the slow corner and min at the fast one
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-foreach {corner rc} {slow max fast min} {
-    define_process_corner -ext_model_index 0 $rc
-    extract_parasitics -ext_model_file $rules.$rc.calibre
-    write_spef $out/$corner.spef
-}
-foreach corner {slow fast} {
-    read_spef -corner $corner $out/$corner.spef
-}
-write_timing extracted
+extract_corners $out
+write_timing $out route extracted
 elapsed "extraction"

@@ -27,7 +27,7 @@ lef = "build/grade/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
-name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*", "*/u_macro/csb0", "*/u_macro/csb1", "*/u_macro/web0", "*/u_macro/din0*"]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*", "*u_macro/csb0", "*u_macro/csb1", "*u_macro/web0", "*u_macro/din0*"]
 reason = "the kit's SRAM Liberty limits input transition to 0.04 ns, which no cell meets; the SDC's 0.75 ns applies"
 
 [[inserted]]
