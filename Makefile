@@ -39,7 +39,7 @@ GDS := $(BUILD)/final/$(TOP).gds
 VIEWS := $(BUILD)/views/$(TOP)_ss_100C_1v60_aged.lib
 PYTHON := $(or $(PYTHON_EXE),python3)
 
-.PHONY: all grade synth floorplan pdn place scan cts route eco final gds views clock_latency clock_latency_routed clock_routes signal_layers layout_checks signoff check_floorplan check_grade scan_shift_check latency_probe fourstate_check rtl_checks ci clean FORCE
+.PHONY: all grade synth floorplan pdn place scan cts route eco final gds views clock_latency clock_latency_routed clock_routes signal_layers layout_checks scan_shift_final signoff check_floorplan check_grade scan_shift_check latency_probe fourstate_check rtl_checks ci clean FORCE
 
 all: gds views
 
@@ -125,10 +125,12 @@ $(CTS): $(BUILD)/cts/inputs.sha
 $(ROUTE): $(BUILD)/route/inputs.sha
 	$(OPENROAD) -log $(BUILD)/route/route.log flow/route.tcl
 
-# One session a mode: the functional mode, then the shift mode's hold
+# One session a mode: the functional mode, then the shift mode's hold. A
+# session that changes nothing copies its input, with the input's date.
 $(ECO): $(BUILD)/eco/inputs.sha
 	MODE=func $(OPENROAD) -log $(BUILD)/eco/func.log flow/eco.tcl
 	MODE=shift $(OPENROAD) -log $(BUILD)/eco/shift.log flow/eco.tcl
+	touch $@
 
 $(FINAL): $(BUILD)/final/inputs.sha
 	$(OPENROAD) -log $(BUILD)/final/final.log flow/final.tcl
@@ -158,7 +160,7 @@ signal_layers: $(FINAL)
 	CHECK_DB=$(FINAL) CHECK_REPORT=$(BUILD)/final/signal_layers.rpt \
 	    $(OPENROAD) -log $(BUILD)/final/signal_layers.log scripts/signal_layers.tcl
 
-layout_checks: clock_latency_routed clock_routes signal_layers check_floorplan scan_shift_check
+layout_checks: clock_latency_routed clock_routes signal_layers check_floorplan scan_shift_final
 
 # Sign-off: the level from a clean checkout to GDS and views, the project's
 # own checks, then the full sign-off run. Each part runs even when an
@@ -169,9 +171,12 @@ signoff: $(GDS) $(VIEWS)
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full || status=1; \
 	exit $$status
 
-# Scan shift through every chain, on the stitched netlist
+# Scan shift through every chain, on the stitched netlist and on the final one
 scan_shift_check: $(SCAN)
 	scripts/scan_shift_check.sh
+
+scan_shift_final: $(FINAL)
+	SCAN_SHIFT_DIR=$(BUILD)/final/shift scripts/scan_shift_check.sh $(BUILD)/final/$(TOP).v $(BUILD)/scan/chains.rpt
 
 # RTL checks of the project's own: latency of every pair, and no unknown
 # control output after reset

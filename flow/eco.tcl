@@ -61,6 +61,8 @@ if {$setup >= 0 && $hold >= 0 && $violators == 0} {
 }
 
 # Round
+file delete $out/drc_$mode.rpt
+
 # Unchanged cells are locked while the new and resized ones are legalized,
 # so only those move.
 set block [ord::get_db_block]
@@ -177,7 +179,7 @@ proc route_again {} {
     global out mode
     for {set attempt 0} {$attempt < 4} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $out/drc_$mode.rpt -verbose 1} message]
+        set failed [catch {detailed_route -output_drc $out/drc_$mode.rpt -verbose 1 -droute_end_iter 12} message]
         set log [utl::teeStringEnd]
         if {!$failed} {
             return
@@ -210,6 +212,25 @@ while {[check_antennas] && $rounds < 3} {
 }
 check_antennas -report_file $out/antenna_$mode.rpt
 connect_supplies
+
+# A round that leaves router violations is dropped, and the mode's input
+# database stands. One such round stalled at 336 markers (shorts on met1
+# and off-grid wires beside new cells) for 20 iterations.
+set markers 0
+if {[file exists $out/drc_$mode.rpt]} {
+    set channel [open $out/drc_$mode.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+if {$markers > 0} {
+    puts "eco: the $mode round left $markers router violations and is dropped"
+    if {$input ne $out} {
+        foreach file [list $top.odb slow.spef fast.spef] {
+            file copy -force $input/$file $out/$file
+        }
+    }
+    exit
+}
 
 # The database is written before extraction, which drops the router's
 # patches.
