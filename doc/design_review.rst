@@ -155,11 +155,57 @@ Status at the chosen size
 -------------------------
 
 ``CANDIDATES`` is 1 (runs/r02_sizing.rst), so the lanes carry no scorers. The
-t9 and t10 paths of DR9 therefore do not exist in this design, and the
-placed timing of r04 meets the period with +0.79 ns. With one candidate the
-weights never change a code, so the bench checks the frame-start swap of DR1
-through ``STATUS`` and the active table read back, not through the planes.
-The exact-pair check turns itself on again at 2 or 3 candidates. DR8 was run
-with the designed tree (runs/r05_clock_tree.rst), with placement parasitics
-only. DR10 and R3 wait for a routed design and the full sign-off run, and the
-trial clock route of r05 failed the trunk layer rule.
+t9 and t10 paths of DR9 therefore do not exist in this design. With one
+candidate the weights never change a code, so the bench checks the
+frame-start swap of DR1 through ``STATUS`` and the active table read back,
+not through the planes. The exact-pair check turns itself on again at 2 or
+3 candidates.
+
+The table below gives each finding's test or run on the routed block of
+r09 (runs/r09_full_pass.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Id
+     - Result
+     - Run
+   * - DR1
+     - pass: 6,149 pairs at 10 cycles, frame starts included; ``swap`` passes
+     - ``make latency_probe``, bench
+   * - DR2, DR3, DR4, DR5, DR6
+     - pass
+     - bench runs on the RTL and the final netlist (sign-off ``bench`` and
+       ``gatesim``)
+   * - DR7
+     - pass: seven macros, 60 um apart, 46.0% starting utilization
+     - ``make check_floorplan``
+   * - DR8
+     - **miss**: insertion delay 3.924 ns and skew 1.161 ns over 10,431
+       sinks at the slow corner with aging and extracted parasitics (limits
+       3.5 ns and 0.6 ns), six stages. Placement parasitics gave 3.019 ns
+       and 0.519 ns.
+     - ``make clock_latency_routed``
+   * - DR9
+     - no t9 or t10 path at one candidate; setup met at placement (+0.79 ns)
+     - r04
+   * - DR10
+     - **miss**: 466 trunk segments off met4 and met5, mostly horizontal
+       runs on met3; the router's check is clean
+     - ``make clock_routes``, sign-off ``routing``
+   * - R1, R2, R4, R5
+     - pass
+     - bench runs ``hold``, ``ring_reset``, ``tables_in_run``; sign-off
+       ``crossings``
+   * - R3
+     - the grade check passes; sign-off's ``slack`` and ``electrical`` time
+       the routed block with the grade and list the misses of r09
+     - ``make check_grade``, sign-off
+
+DR8 and DR10 share a cause. The global router's 6.9 um rows do not line up
+with the 13.6 um gaps between met5 straps, so a trunk guide on met5 often
+falls on a row that holds a strap, where the 9.6 um of the trunk rule
+cannot fit. The detailed router then takes met3, whose resistance per
+micron at 0.3 um is about 20 times that of the 3.2 um met5 trunk, which
+adds delay unevenly across the spine.

@@ -9,11 +9,11 @@ specification (doc/specification.rst).
 Hand-off views
 --------------
 
-The hand-off set below is written by ``flow/views.tcl`` into
-``build/views/`` once the block is routed. The routing, final and view stages
-are not yet part of ``make`` in this revision, so no view has been built from
-it. None of these files is committed, because each one is rebuilt from the
-repository.
+``make gds views`` builds the hand-off set below from the repository. The
+views are written by ``flow/views.tcl`` into ``build/views/`` in a session
+that holds the slow corner alone, and the layout and the clock-route report
+lie in ``build/final/``. None of these files is committed, because each one
+is rebuilt from the repository.
 
 .. list-table::
    :header-rows: 1
@@ -21,19 +21,19 @@ repository.
    * - View
      - File
    * - Layout
-     - ``nagoya_bps.gds``
+     - ``build/final/nagoya_bps.gds``
    * - Abstract
      - ``nagoya_bps.lef``
    * - Timing model, slow corner with aging
      - ``nagoya_bps_ss_100C_1v60_aged.lib``
    * - Netlist
      - ``nagoya_bps.v``
-   * - Parasitics
-     - ``nagoya_bps_ss_100C_1v60.spef``
+   * - Parasitics, slow corner (max RC)
+     - ``nagoya_bps.spef``
    * - Constraints
      - ``nagoya_bps_func.sdc``, ``nagoya_bps_shift.sdc``
    * - Clock-route report
-     - ``clock_routes.rpt``
+     - ``build/final/clock_routes.rpt`` (``make clock_routes``)
 
 Connections
 -----------
@@ -46,7 +46,10 @@ field selects the instance (0 for the first on the chain).
 
 ``core_clk`` enters at the southwest corner, next to the formatter's clock
 generator, and its tree inside the block is balanced to an insertion delay of
-at most 3.5 ns, so that the neighbours can be balanced against it.
+at most 3.5 ns, so that the neighbours can be balanced against it. The
+routed tree of this revision misses that target (3.924 ns, with 1.161 ns of
+skew, runs/r09_full_pass.rst), and the timing model in the views carries
+the routed latency.
 ``ring_clk`` is asynchronous to ``core_clk`` and may be stopped while the
 ring is idle.
 

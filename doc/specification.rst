@@ -411,3 +411,13 @@ does not: latency by a probe on the code-pair register, insertion delay and
 skew over all sinks, starting utilization, signal layers, the clock-route
 report, scan shift through every chain, aged timing with the clock transition
 limit, and the four-state reset check.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d464ba4``, where ``rtl/`` last changed. The
+first full sign-off run on the routed block found nothing in the RTL to
+change: the bench, gate-level simulation, equivalence, structure and
+crossing checks passed. A later change to ``rtl/`` needs a reason from a
+report, a review finding or a failing test, and is recorded in
+``runs/runs.rst`` with that reason.

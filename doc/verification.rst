@@ -429,6 +429,48 @@ control output on this RTL, because the node drops words until a start and
 Verilog ``if`` statements take an unknown condition as false. Both scripts
 exit with a non-zero status on failure.
 
+Layout checks
+-------------
+
+The layout scripts run from make on the build's databases. Each exits with a
+non-zero status on failure and was seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Target and script
+     - Judges
+     - Seen to fail
+   * - ``make check_grade``, ``scripts/check_grade.tcl``
+     - every mode's SDC, as OpenSTA reads it, carries the grade's derates,
+       clock transition and uncertainty
+     - a copy of the constraints with a late cell derate of 1.05:
+       ``FAIL func cell derate, late missing (at least 1.113)``
+   * - ``make check_floorplan``, ``scripts/check_floorplan.tcl``
+     - starting utilization, macro spacing and halos, channel blockages,
+       scan cells, signal layer setting
+     - the final netlist in place of the synthesized one:
+       ``FAIL utilization 0.00% (target 46% within 1 point)``
+   * - ``make scan_shift_final``, ``scripts/scan_shift_check.sh``
+     - a pattern shifted through each of the nine chains of the final
+       netlist arrives intact after the chain's length
+     - a chain report with chain 8 one flip-flop short:
+       ``scan shift: failed on 1 of 9 chains``
+   * - ``make clock_latency_routed``, ``scripts/clock_latency.tcl``
+     - insertion delay (3.5 ns) and skew (0.6 ns) over every register and
+       SRAM clock pin, slow corner with aging, extracted parasitics
+     - fails on the routed block itself (runs/r07_first_route.rst,
+       runs/r09_full_pass.rst)
+   * - ``make clock_routes``, ``scripts/clock_routes.tcl``
+     - every trunk segment on met4 or met5 at twice minimum width, pin
+       access aside
+     - fails on the routed block itself (r07, r09)
+   * - ``make signal_layers``, ``scripts/signal_layers.tcl``
+     - no signal wire above met4
+     - a trial route in which the antenna rounds put seven nets on met5
+       (r07)
+
 Readings of the interface
 -------------------------
 

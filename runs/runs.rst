@@ -74,6 +74,40 @@ reports after the stage, macros included, and utilization is over the core.
      - not run
      - insertion 3.02 ns, skew 0.52 ns
 
-From r05 on, slack is with the built tree and placement parasitics. The
-records are r01_first_synthesis.rst, r02_sizing.rst, r03_place_c2.rst,
-r04_place_c1.rst, r05_clock_tree.rst and r06_make_cts.rst.
+   * - r07
+     - CANDIDATES = 1
+     - detailed route
+     - -0.091
+     - -0.107
+     - -0.004 (fast)
+     - 0
+     - 0 markers
+     - trunk: 990 segments off met4 and met5
+   * - r08
+     - CANDIDATES = 1
+     - full sign-off on r07
+     - -0.0004
+     - -0.0004
+     - -0.035 (fast)
+     - 0
+     - 0
+     - 27 checks passed
+   * - r09
+     - CANDIDATES = 1
+     - GDS, views, full sign-off
+     - -0.013
+     - -0.013
+     - -0.074 (fast)
+     - 0
+     - 0
+     - 26 checks passed; insertion 3.92 ns, skew 1.16 ns
+
+In r05 and r06, slack is with the built tree and placement parasitics. From
+r07 on, slack is with extracted parasitics at the slow corner (hold at the
+fast corner). The records are r01_first_synthesis.rst, r02_sizing.rst,
+r03_place_c2.rst, r04_place_c1.rst, r05_clock_tree.rst, r06_make_cts.rst,
+r07_first_route.rst, r08_first_signoff.rst and r09_full_pass.rst.
+
+``runs/signoff.csv`` holds the main figures of r09. It is written by
+``signoff run signoff/nagoya_bps.toml --record``, and sign-off's ``record``
+check compares each later run with it.

@@ -8,33 +8,42 @@ line deep to the formatter's DRAM writer. It is one flat block, `nagoya_bps`,
 in sky130hd with seven sky130 SRAM macros, at 75 MHz under the long-life
 grade (ss, 1.60 V, 100 C, 6% aging on cell delays).
 
-![Placed layout](runs/r04_place_c1.png)
+![Final layout, met2 to met5](runs/r09_final.png)
 
-**Status: not signed off.** The design is placed, scan-stitched and has its
-designed clock tree, with setup and hold met before routing. Routing, the
-GDS, the hand-off views and the full sign-off run are the next work. The
-full sign-off has not been run yet, so no check beyond those in CI has a
-result, and the RTL is not frozen.
+**Status: not signed off.** The block has been taken through every stage to
+GDS and hand-off views by `make`, and the full sign-off has run on it
+(runs/r09_full_pass.rst). It ends `SIGNOFF OPEN`: every check passes but
+`slack`, `electrical` and `clocks`, and those misses stand in
+`signoff/pending` with their figures and causes, as do the misses of the
+project's own clock checks. The RTL is frozen at commit `d464ba4`
+(doc/specification.rst, section RTL freeze).
 
 ## Targets and results
 
+Figures are from r09, the full pass built by the flow of commit `51de3b3`,
+at the slow corner with aging and extracted parasitics unless stated.
+
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| core_clk | 75 MHz (13.333 ns) | setup met after the clock tree (WNS 0), placement parasitics | r06 |
-| Hold | 0.05 ns uncertainty | +0.36 ns slow, +0.09 ns fast, after the clock tree | r06 |
-| Throughput | at least 1.98 pixels per cycle | 2.000 (bench workload run) | bench |
+| core_clk | 75 MHz (13.333 ns) | **miss**: setup -0.013 ns on one SRAM read path | r09, sign-off `slack` |
+| Hold | 0.05 ns uncertainty | **miss**: -0.074 ns at the fast corner on 37 scan inputs, -0.076 ns at the typical one | r09, sign-off `slack` |
+| Transition, load | 0.75 ns, Liberty limits | **miss**: 999 pins over 0.75 ns, 148 SRAM outputs over 27.56 fF | r09, sign-off `electrical` |
+| Clock transition | 0.5 ns, 150 ps at the typical corner | **miss**: 151.2 ps on 6 of 10,508 clock pins at the typical corner | r09, sign-off `clocks` |
+| Throughput | at least 1.98 pixels per cycle | 2.000 (bench workload run) | sign-off `goals` |
 | Latency, pixel to code pair | at most 11 cycles | 10 cycles on all 6,149 probed pairs | `make latency_probe` |
-| Size | about 35,000 cells, at most 70,000 | 31,748 cells (flat synthesis) | r02 |
-| Starting utilization | 46% | 46.00% | r04 |
+| Size | about 35,000 cells, at most 70,000 | 30,640 logic cells (flat synthesis) | sign-off `size` |
+| Starting utilization | 46% | 46.00% | `make check_floorplan` |
 | Outline | 1.5:1 rectangle | 2833.6 x 1890.4 um die (1.499) | r04 |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.019 ns, 0.519 ns, six stages (estimate, placement parasitics) | r06 |
-| Static IR drop | 2.5% per rail | not measured yet | |
-| Signal layers | met1 to met4 | flow setting met1-met4 | r04 |
-| Clock trunk | met4 and met5, twice minimum width | built with the rule; a trial route left 338 segments on met1 to met3 (fails) | r05 |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | **miss**: 3.924 ns, 1.161 ns, six stages | `make clock_latency_routed` |
+| Static IR drop | 2.5% per rail | 0.37% (6.6 mV), fed at the met5 strap ends | sign-off `ir` |
+| Signal layers | met1 to met4 | pass on 43,041 routed signal nets | `make signal_layers` |
+| Clock trunk | met4 and met5, twice minimum width | **miss**: 466 of 4,479 trunk segments off met4 and met5 | `make clock_routes` |
+| Routing, DRC, LVS, antenna | clean | 0 router violations; DRC and LVS clean (SRAMs as black boxes, density not checked); antenna clean | sign-off |
 | Reset check | no unknown control output after reset | 0 unknown in 1,919 core cycles | `make fourstate_check` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.7% and 99.0% | sign-off `coverage` |
-| Scan shift | every chain | 9 chains pass (8 x 1,302 or 1,303 on core_clk, 91 on ring_clk) | `make scan_shift_check` |
+| Scan shift | every chain | 9 chains pass on the final netlist (8 x 1,302 or 1,303 on core_clk, 91 on ring_clk) | `make scan_shift_final` |
+| Gate-level simulation | every bench run | 20 of 20 on the synthesized and the final netlist | sign-off `gatesim` |
 
 ## Layout of the repository
 
@@ -62,7 +71,8 @@ and the sky130A kit under `$PDK_ROOT` with its SRAM macros.
 ```sh
 ln -s /var/cache/nagoya_bps/build build      # optional: keep build output outside the checkout
 make ci                                      # synthesis through placement, and the target checks
-make cts clock_latency scan_shift_check      # scan stitching, clock tree, and their own checks
+make gds views                               # every stage to the GDS and the hand-off views
+make signoff                                 # the above, the project's own checks and the full sign-off
 bash .ci/run                                 # the test command: bench, flow, early sign-off
 ```
 
@@ -71,8 +81,26 @@ The test command is `bash .ci/run`. It runs
 `make rtl_checks` (latency probe and four-state reset check), `make ci`
 (synthesis through placement, the grade check and the floorplan and scan
 target check), and `signoff run signoff/nagoya_bps.toml --early` on the
-placed database. It takes about 17 minutes.
+placed database. It takes about 15 minutes.
+
+`make signoff` rebuilds the block from a clean checkout to GDS and views,
+then runs the project's own checks (`make layout_checks check_grade
+rtl_checks`) and `signoff run signoff/nagoya_bps.toml` into
+`build/signoff/full`. Every part runs even when an earlier one fails, and
+the target fails if any did. On 8 threads the stages take about 2.5 hours,
+most of it in routing (70 minutes) and the ECO stage (30 minutes), and the
+sign-off run about 30 minutes.
 
 Each stage writes a checkpoint under `build/STAGE/` and is rebuilt only when
 the content of its inputs changes. `CANDIDATES` (default 1) and `THREADS`
-(default 4) are make variables.
+(default 8) are make variables. The recorded runs use 8 threads; the flow
+repeats exactly at a fixed thread count.
+
+## Sign-off and own checks
+
+The machine's `signoff` command is the sign-off. The project's own scripts
+measure what it does not judge: the latency probe, the four-state reset
+check, the grade check, the floorplan and scan targets, scan shift through
+every chain, clock insertion delay and skew, signal layers and the
+clock-route report. Each was seen to fail once on a bad input
+(doc/verification.rst and runs/r07_first_route.rst).
