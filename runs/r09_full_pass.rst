@@ -69,8 +69,14 @@ off), structure, crossings, placement, macros, grid, routing, antenna, LVS,
 DRC, power and static IR drop (0.37%, 6.6 mV, fed at the met5 strap ends).
 DRC treats the SRAMs as black boxes and does not check density, and the
 routing check holds the trunk nets to the LEF's spacing rather than their
-rule's. The three misses stand in signoff/pending, and a second run with
-that list in place ends as given in the README.
+rule's. The three misses stand in signoff/pending. A second run with that list in
+place, on the same build, gave:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed
+   SIGNOFF OPEN nagoya_bps (not signed off): 27 passed; open: slack, clocks, electrical;
+   not applicable: frozen, rebuilt, levels, faults
 
 The project's own checks:
 

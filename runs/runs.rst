@@ -100,7 +100,7 @@ reports after the stage, macros included, and utilization is over the core.
      - -0.074 (fast)
      - 0
      - 0
-     - 26 checks passed; insertion 3.92 ns, skew 1.16 ns
+     - SIGNOFF OPEN, 27 checks passed; insertion 3.92 ns, skew 1.16 ns
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the

@@ -12,8 +12,8 @@ grade (ss, 1.60 V, 100 C, 6% aging on cell delays).
 
 **Status: not signed off.** The block has been taken through every stage to
 GDS and hand-off views by `make`, and the full sign-off has run on it
-(runs/r09_full_pass.rst). It ends `SIGNOFF OPEN`: every check passes but
-`slack`, `electrical` and `clocks`, and those misses stand in
+(runs/r09_full_pass.rst). It ends `SIGNOFF OPEN`: 27 checks pass, and
+`slack`, `electrical` and `clocks` are open. Those misses stand in
 `signoff/pending` with their figures and causes, as do the misses of the
 project's own clock checks. The RTL is frozen at commit `d464ba4`
 (doc/specification.rst, section RTL freeze).
@@ -26,7 +26,7 @@ at the slow corner with aging and extracted parasitics unless stated.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | core_clk | 75 MHz (13.333 ns) | **miss**: setup -0.013 ns on one SRAM read path | r09, sign-off `slack` |
-| Hold | 0.05 ns uncertainty | **miss**: -0.074 ns at the fast corner on 37 scan inputs, -0.076 ns at the typical one | r09, sign-off `slack` |
+| Hold | 0.05 ns uncertainty | **miss**: -0.074 ns at the fast corner on 37 endpoints, -0.076 ns at the typical one on 30 | r09, sign-off `slack` |
 | Transition, load | 0.75 ns, Liberty limits | **miss**: 999 pins over 0.75 ns, 148 SRAM outputs over 27.56 fF | r09, sign-off `electrical` |
 | Clock transition | 0.5 ns, 150 ps at the typical corner | **miss**: 151.2 ps on 6 of 10,508 clock pins at the typical corner | r09, sign-off `clocks` |
 | Throughput | at least 1.98 pixels per cycle | 2.000 (bench workload run) | sign-off `goals` |
@@ -64,7 +64,9 @@ at the slow corner with aging and extracted parasitics unless stated.
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD,
 Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Magic, Netgen,
-and the sky130A kit under `$PDK_ROOT` with its SRAM macros.
+and the sky130A kit under `$PDK_ROOT` with its SRAM macros. The GDS stage
+runs `flow/gds.py` with the Python that `$PYTHON_EXE` names, which must
+have KLayout's module.
 
 ## Building and testing
 
