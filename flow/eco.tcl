@@ -1,12 +1,12 @@
-# ECO on the routed database: design-rule and timing repair with extracted
-# parasitics, one mode a session (MODE=func, then MODE=shift)
+# ECO on the routed database: timing repair with extracted parasitics, one
+# mode a session (MODE=func, then MODE=shift)
 #
 # A session reads the last database with its extracted parasitics and
-# times it at both corners. With no setup or hold miss and no slew or
-# capacitance violation it writes the database unchanged. Otherwise it runs
-# one round: repair, legalization of the new and resized cells alone, new
-# wiring for every net whose pins were added, resized or moved, detailed
-# routing, antenna repair and extraction.
+# times it at both corners. With no setup or hold miss it writes the
+# database unchanged. Otherwise it runs one round: repair, legalization of
+# the new and resized cells alone, new wiring for every net whose pins were
+# added, resized or moved, detailed routing, antenna repair and extraction.
+# A round that leaves router violations is dropped.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 set out $build/eco
@@ -50,7 +50,7 @@ set violators [count_violators]
 puts [format "eco: %s mode, setup %s ns, hold %s ns, %d slew or capacitance violators" $mode \
     [sta::format_time $setup 3] [sta::format_time $hold 3] $violators]
 
-if {$setup >= 0 && $hold >= 0 && $violators == 0} {
+if {$setup >= 0 && $hold >= 0} {
     puts "eco: $mode mode needs no change"
     if {$input ne $out} {
         foreach file [list $top.odb slow.spef fast.spef] {
