@@ -111,3 +111,9 @@ aligned to the gaps, or trunk guides drawn from the trunk's own geometry,
 are the next step. A buffer beside each SRAM read-data pin, placed before
 global placement, is the fix for the load and most transition misses. Not
 tried in this pass: any placement or routing change after these results.
+
+After the ECO script's header and entry condition were corrected (commit
+``7921c1e``), ``make gds views`` ran both ECO sessions again. Both rounds
+were dropped at 336 markers as before, and the ECO database came out the
+same (sha256 ``79e3a89b...``), so the final database, the GDS and the views
+were not rebuilt.

@@ -21,7 +21,9 @@ project's own clock checks. The RTL is frozen at commit `d464ba4`
 ## Targets and results
 
 Figures are from r09, the full pass built by the flow of commit `51de3b3`,
-at the slow corner with aging and extracted parasitics unless stated.
+at the slow corner with aging and extracted parasitics unless stated. The
+flow of `7921c1e` rebuilt its ECO stage to the same database, so the later
+stages stood.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
