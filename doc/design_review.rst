@@ -4,7 +4,8 @@ Nagoya-BPS design review
 The plan was reviewed against the requirements before design work. Each
 finding below was worked through as a concrete case, and the plan was changed
 as the fix column says. A second set of cases (R1 to R5) was raised on the
-plan later and is handled the same way. The test or run named in the last
+plan later and is handled the same way, and R6 and R7 on the floorplan change
+that followed the first full pass. The test or run named in the last
 column covers the finding. Bench runs are those of ``tb/nagoya_bps_tb.sv``
 (doc/verification.rst), and scripts are the project's own.
 
@@ -150,6 +151,24 @@ column covers the finding. Bench runs are those of ``tb/nagoya_bps_tb.sv``
      - Reads as well as writes of the level table and maps are refused with
        ``ERROR`` outside hold, and the ring never drives their ports then.
      - Bench run ``tables_in_run``
+   * - R6
+     - Read port 1 of the plane buffers and map copies faces the die edge,
+       and with the macro rows flush to the core edge the nearest row was
+       143 to 530 um from those pins. 148 read-data outputs drove more than
+       their 27.56 fF (r09).
+     - target
+     - The macro rows stand in from the core edge by a strip of rows, so
+       the first buffer stands beside the pin.
+     - Sign-off ``electrical`` on the routed block
+   * - R7
+     - With a 34.5 um strip, the north row's last VPWR met5 strap lay inside
+       the macro halo, 0.12 um over the strip's met4 straps, so 86 of their
+       95 ties to met5 were missing (PDN-0110 on 60 vias).
+     - note
+     - The strip holds two whole met5 straps outside the halo and is a
+       whole number of global routing cells: 41.4 um.
+     - No PDN-0110 in the power grid stage's log; sign-off ``grid`` and
+       ``ir``
 
 Status at the chosen size
 -------------------------

@@ -346,7 +346,21 @@ passing north of them and lane 1 south. The candidate map copy of lane 0 sits
 in the north row beside plane bank 0, and the other copies in the south row
 beside plane bank 1. Macros are at least 60 um apart. The plane buffers face
 their write ports to the band, where the transposer sits, and their read ports
-to the edge channels, which run east to the output stage.
+to the die edge, where the edge channels run east to the output stage.
+
+The macro rows stand 41.4 um in from the core's north and south edges, and
+the strip of rows between a macro row and the core edge holds the buffers and
+capture flip-flops of the read ports that face outward. A read-data output
+of these macros may drive only 27.56 fF, which is under 180 um of met2 or
+met3 wire at about 0.15 fF/um, so its first buffer must stand beside the
+pin. The strip depth is
+set by two rules. Outside the 10 um macro halo it must hold two whole met5
+straps (2 x 13.6 um + 1.6 um = 28.8 um), so that both supplies reach the
+strip's met4 straps, and it must be a whole number of global routing cells
+(6.9 um), so that the macro edges keep their offsets from the global grid.
+Six cells (41.4 um) give 31.4 um and eleven rows outside the halo. The die
+margin outside the core (81.6 um north and south, 122.4 um east and west)
+carries the edge channels.
 
 .. list-table::
    :header-rows: 1

@@ -164,10 +164,10 @@ set macro_boxes {}
 foreach inst [sram_instances] {
     set box [$inst getBBox]
     lappend macro_boxes $box
-    if {[$box yMin] == [$core yMin]} {
+    if {[macro_row $inst] eq "south"} {
         set south_top [expr {max($south_top, [$box yMax])}]
     }
-    if {[$box yMax] == [$core yMax]} {
+    if {[macro_row $inst] eq "north"} {
         set north_bottom [expr {min($north_bottom, [$box yMin])}]
     }
 }

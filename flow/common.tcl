@@ -16,6 +16,7 @@ set aspect 1.5
 set die_margin 50.0
 set macro_spacing 60.0
 set macro_halo 10.0
+set edge_strip 41.4
 set gcell 6.9
 set gcell_window {0.8 1.5}
 set tap_distance 14
@@ -131,6 +132,21 @@ proc connect_supplies {} {
 }
 
 # Macros of the design, by master name
+# Macro row of an SRAM: south, north, or the island pair in the band
+proc macro_row {inst} {
+    global edge_strip
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set inset [expr {round($edge_strip * [$block getDbUnitsPerMicron])}]
+    set box [$inst getBBox]
+    if {[$box yMin] == [$core yMin] + $inset} {
+        return south
+    } elseif {[$box yMax] == [$core yMax] - $inset} {
+        return north
+    }
+    return island
+}
+
 proc sram_instances {} {
     global srams
     set found {}

@@ -134,11 +134,21 @@ proc height {inst} {
     return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# Edge strips
+# The macro rows stand one strip of rows in from the core's north and south
+# edges. Read port 1 of the plane buffers and map copies faces the die edge,
+# and with the rows flush to the core edge the nearest row for a buffer was
+# 143 to 530 um from those pins, so 148 read-data outputs drove more than
+# their 27.56 fF. Outside the 10 um halo a strip must hold two met5 straps
+# (2 x 13.6 + 1.6 um), so that both supplies reach its met4 straps, and it
+# is a whole number of global routing cells (6.9 um), so that the macro
+# edges keep their offsets from the global grid: 41.4 um, eleven rows.
+
 # North row: map copy 1 beside plane bank 0, flush with the east edge
 set x $core_ux
 foreach inst [list [dict get $planes 1] [dict get $planes 0] [dict get $maps 1]] {
     set x [expr {$x - [width $inst]}]
-    place_sram $inst $x [expr {$core_uy - [height $inst]}] R0
+    place_sram $inst $x [expr {$core_uy - $edge_strip - [height $inst]}] R0
     set x [expr {$x - $macro_spacing}]
 }
 set north_end $x
@@ -156,14 +166,14 @@ foreach inst $south {
     if {$x < $core_lx} {
         error "the south row does not fit the core"
     }
-    place_sram $inst $x $core_ly MX
+    place_sram $inst $x [expr {$core_ly + $edge_strip}] MX
     set x [expr {$x - $macro_spacing}]
 }
 set south_end $x
 
 # Island pair, centred in the band, at an eighth of the core width
-set band_ly [expr {$core_ly + $plane_height}]
-set band_uy [expr {$core_uy - $plane_height}]
+set band_ly [expr {$core_ly + $edge_strip + $plane_height}]
+set band_uy [expr {$core_uy - $edge_strip - $plane_height}]
 set island_height [height $level_table]
 set island_top [expr {($band_ly + $band_uy + $island_height) / 2.0}]
 set island_top [expr {$gcell * floor($island_top / $gcell) + [lindex $gcell_window 0]}]

@@ -23,10 +23,10 @@ set south_top [$core yMin]
 set north_bottom [$core yMax]
 foreach inst [sram_instances] {
     set box [$inst getBBox]
-    if {[$box yMin] == [$core yMin]} {
+    if {[macro_row $inst] eq "south"} {
         set south_top [expr {max($south_top, [$box yMax])}]
     }
-    if {[$box yMax] == [$core yMax]} {
+    if {[macro_row $inst] eq "north"} {
         set north_bottom [expr {min($north_bottom, [$box yMin])}]
     }
 }

@@ -127,15 +127,15 @@ foreach inst [sram_instances] {
     set orient [$inst getOrient]
     if {[regexp {u_plane[01]|gen_map\\?\[1\\?\]|u_map1} $name]} {
         set row north
-        set placed [expr {[$box yMax] == [$core yMax] && $orient eq "R0"}]
+        set placed [expr {[macro_row $inst] eq "north" && $orient eq "R0"}]
         lappend north $inst
     } elseif {[regexp {u_plane[23]|gen_map\\?\[[23]\\?\]|u_map[23]} $name]} {
         set row south
-        set placed [expr {[$box yMin] == [$core yMin] && $orient eq "MX"}]
+        set placed [expr {[macro_row $inst] eq "south" && $orient eq "MX"}]
         lappend south $inst
     } elseif {[regexp {u_level_table|u_map0} $name]} {
         set row island
-        set placed [expr {[$box yMin] > [$core yMin] && [$box yMax] < [$core yMax] && $orient eq "MX"
+        set placed [expr {[macro_row $inst] eq "island" && $orient eq "MX"
                           && [$box xMin] < ([$core xMin] + [$core xMax]) / 2}]
         lappend island $inst
     } else {
