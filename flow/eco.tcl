@@ -222,8 +222,21 @@ if {[file exists $out/drc_$mode.rpt]} {
     set markers [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
 }
-if {$markers > 0} {
-    puts "eco: the $mode round left $markers router violations and is dropped"
+# The router can also leave a net of the round without wires while it
+# reports no violation (five hold-buffer nets in r11), so such a round is
+# dropped too.
+set open {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend open [$net getName]
+    }
+}
+if {[llength $open]} {
+    puts "eco: the $mode round left [llength $open] nets without wires, such as [lrange $open 0 2]"
+}
+if {$markers > 0 || [llength $open]} {
+    puts "eco: the $mode round left $markers router violations and [llength $open] open nets and is dropped"
     if {$input ne $out} {
         foreach file [list $top.odb slow.spef fast.spef] {
             file copy -force $input/$file $out/$file

@@ -10,6 +10,7 @@ proc elapsed {step} {
 }
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] trunk_route.tcl]
 read_db $build/cts/$top.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -76,6 +77,14 @@ write_timing $out route global
 # Repair
 # Global routes run longer than placement estimated, where they go around
 # the macros, so slew, setup and hold are repaired again at both corners.
+# The margins cover the step from global routes to extracted wires, which
+# in the first full pass left 999 pins over the transition limit, setup at
+# -0.013 ns and hold at -0.074 ns. Slew and load are first repaired with
+# margin on placement estimates, since with global-route parasitics every
+# repaired net is routed again at once, and that pass had not finished
+# after 13 minutes. A second pass without margin then works on the global
+# routes, once the new nets have global routes (it crashed in
+# getPinGridPositions on a new net before).
 # The test nets are freed from case analysis while design rules are
 # repaired, as in the scan stage. The flow SDC would free them for timing
 # repair too, which then chases test_mode paths that no mode has.
@@ -88,6 +97,14 @@ write_timing $out route global
 set test_ports [get_ports {scan_en test_mode}]
 grt::set_allow_congestion 1
 unset_case_analysis $test_ports
+estimate_parasitics -placement
+global_route -start_incremental
+repair_design -slew_margin 40 -cap_margin 20
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -allow_congestion
+
+estimate_parasitics -global_routing
+grt::set_allow_congestion 1
 repair_design
 set_case_analysis 0 $test_ports
 global_route -start_incremental
@@ -96,7 +113,7 @@ global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 grt::set_allow_congestion 1
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.1
+repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.15
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
@@ -157,7 +174,8 @@ close $channel
 puts "route: trunk rule relaxed on [expr {[llength $relaxed] / 2}] nets"
 write_guides $out/trunk.guide
 
-set trunk_guides [read_guides_by_net $out/trunk.guide]
+set trunk_guides [align_trunk_guides [read_guides_by_net $out/trunk.guide] $trunk_nets]
+dict set trunk_guides clock_spine [spine_guides clock_spine]
 set channel [open $out/route.guide w]
 dict for {net lines} [read_guides_by_net $out/signal.guide] {
     if {[dict exists $trunk_guides $net] && $net in $trunk_nets} {
@@ -167,6 +185,7 @@ dict for {net lines} [read_guides_by_net $out/signal.guide] {
 }
 close $channel
 read_guides $out/route.guide
+write_db $out/${top}_global.odb
 elapsed "trunk route"
 
 # Detailed route
@@ -174,6 +193,7 @@ elapsed "trunk route"
 # and follows the guides, which keep signal nets below it.
 set route_options [list -output_drc $out/drc.rpt -verbose 1]
 set_routing_layers -signal met1-met5 -clock met4-met5
+file delete $out/drc.rpt
 detailed_route {*}$route_options
 write_db $out/$top.odb
 elapsed "detailed route"

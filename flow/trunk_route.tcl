@@ -1,0 +1,132 @@
+# Trunk routing helpers, shared by the route and ECO stages
+
+# Centres of the met5 gaps between supply straps that are wide enough for
+# a trunk wire and its spacing on both sides
+proc met5_gap_centres {} {
+    set block [ord::get_db_block]
+    set met5 [[ord::get_db_tech] findLayer met5]
+    set ndr [$block findNonDefaultRule clock_trunk]
+    set rule [$ndr getLayerRule $met5]
+    set needed [expr {[$rule getWidth] + 2 * [$rule getSpacing]}]
+    set straps {}
+    foreach supply {VPWR VGND} {
+        foreach swire [[$block findNet $supply] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [$box getTechLayer] eq $met5 && [$box getDX] > [$box getDY]} {
+                    dict set straps [list [$box yMin] [$box yMax]] 1
+                }
+            }
+        }
+    }
+    set straps [lsort -integer -index 0 [dict keys $straps]]
+    set centres {}
+    foreach lower [lrange $straps 0 end-1] upper [lrange $straps 1 end] {
+        set bottom [lindex $lower 1]
+        set top [lindex $upper 0]
+        if {$top - $bottom >= $needed} {
+            lappend centres [expr {($bottom + $top) / 2}]
+        }
+    }
+    return $centres
+}
+
+# Global cell edges along one axis, as a sorted list
+proc gcell_edges {axis} {
+    set grid [[ord::get_db_block] getGCellGrid]
+    set edges [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set die [[ord::get_db_block] getDieArea]
+    lappend edges [expr {$axis eq "x" ? [$die xMax] : [$die yMax]}]
+    return [lsort -integer -unique $edges]
+}
+
+# Widens a span to the global cell edges around it
+proc snap_span {low high edges} {
+    set from [lindex $edges 0]
+    set to [lindex $edges end]
+    foreach edge $edges {
+        if {$edge <= $low} {
+            set from $edge
+        }
+        if {$edge >= $high} {
+            set to $edge
+            break
+        }
+    }
+    return [list $from $to]
+}
+
+# Trunk guides on the gaps
+# The global router works in rows of one global cell, which do not line up
+# with the met5 gaps, and where a row's met5 guide holds no gap centre the
+# trunk rule cannot fit and the detailed router leaves the guide for met3.
+# Each horizontal met5 guide is therefore stretched over the nearest gap
+# centre, with met4 under the added part for the vias down.
+proc align_trunk_guides {guides trunk_nets} {
+    set centres [met5_gap_centres]
+    set rows [gcell_edges y]
+    set reach [expr {[[[ord::get_db_tech] findLayer met5] getPitch]}]
+    set stretched 0
+    dict for {net lines} $guides {
+        if {$net ni $trunk_nets} {
+            continue
+        }
+        set added {}
+        foreach line $lines {
+            lassign $line xl yl xh yh layer
+            if {$layer ne "met5"} {
+                continue
+            }
+            set nearest [lindex [lsort -integer -index 1 [lmap centre $centres {
+                list $centre [expr {abs($centre - ($yl + $yh) / 2)}]
+            }]] 0 0]
+            if {$nearest - $reach / 2 >= $yl && $nearest + $reach / 2 <= $yh} {
+                continue
+            }
+            lassign [snap_span [expr {min($yl, $nearest - $reach / 2)}] [expr {max($yh, $nearest + $reach / 2)}] $rows] low high
+            lappend added "$xl $low $xh $high met5" "$xl $low $xh $high met4"
+            incr stretched
+        }
+        dict lappend guides $net {*}$added
+    }
+    puts "route: $stretched trunk met5 guides stretched over a gap centre"
+    return $guides
+}
+
+# Spine guide
+# The spine runs on met5 along the gap centre that the power grid left on
+# the band's centre line. Its guide is drawn straight along that gap from
+# the westmost to the eastmost pin, with a stack from each pin up to it,
+# since the global router took it around rows where the gap lies on a
+# global cell edge.
+proc spine_guides {net_name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    set pins [$net getITerms]
+    set columns [gcell_edges x]
+    set rows [gcell_edges y]
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        set box [$pin getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set spine_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set centres [met5_gap_centres]
+    set spine_y [lindex [lsort -integer -index 1 [lmap centre $centres {list $centre [expr {abs($centre - $spine_y)}]}]] 0 0]
+    set reach [[[ord::get_db_tech] findLayer met5] getPitch]
+    lassign [snap_span [expr {$spine_y - $reach / 2}] [expr {$spine_y + $reach / 2}] $rows] low high
+    lassign [snap_span [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] $columns] west east
+    set lines [list "$west $low $east $high met5"]
+    foreach x $xs y $ys {
+        lassign [snap_span $x $x $columns] left right
+        if {$right == $left} {
+            lassign [snap_span [expr {$x - 1}] [expr {$x + 1}] $columns] left right
+        }
+        lassign [snap_span [expr {min($y, $low)}] [expr {max($y, $high)}] $rows] bottom top
+        foreach layer {met1 met2 met3 met4} {
+            lappend lines "$left $bottom $right $top $layer"
+        }
+    }
+    return $lines
+}
