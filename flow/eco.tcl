@@ -202,13 +202,28 @@ proc route_again {} {
     error "eco: detailed route stopped on pin access four times"
 }
 
+# Multi-pin signal nets without wires
+proc open_nets {} {
+    set open {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend open [$net getName]
+        }
+    }
+    return $open
+}
+
 repair_antennas_placed 3
 route_again
+puts "eco: [llength [open_nets]] open nets after the first detailed route"
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas_placed 1
+    puts "eco: [llength [open_nets]] open nets after antenna repair"
     route_again
     incr rounds
+    puts "eco: [llength [open_nets]] open nets after antenna round $rounds"
 }
 check_antennas -report_file $out/antenna_$mode.rpt
 connect_supplies
@@ -225,13 +240,7 @@ if {[file exists $out/drc_$mode.rpt]} {
 # The router can also leave a net of the round without wires while it
 # reports no violation (five hold-buffer nets in r11), so such a round is
 # dropped too.
-set open {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend open [$net getName]
-    }
-}
+set open [open_nets]
 if {[llength $open]} {
     puts "eco: the $mode round left [llength $open] nets without wires, such as [lrange $open 0 2]"
 }
