@@ -181,7 +181,7 @@ not through the planes. The exact-pair check turns itself on again at 2 or
 3 candidates.
 
 The table below gives each finding's test or run on the routed block of
-r09 (runs/r09_full_pass.rst).
+r11 (runs/r11_strip_floorplan.rst).
 
 .. list-table::
    :header-rows: 1
@@ -201,30 +201,38 @@ r09 (runs/r09_full_pass.rst).
      - pass: seven macros, 60 um apart, 46.0% starting utilization
      - ``make check_floorplan``
    * - DR8
-     - **miss**: insertion delay 3.924 ns and skew 1.161 ns over 10,431
+     - **miss**: insertion delay 3.583 ns and skew 0.933 ns over 10,431
        sinks at the slow corner with aging and extracted parasitics (limits
-       3.5 ns and 0.6 ns), six stages. Placement parasitics gave 3.019 ns
-       and 0.519 ns.
+       3.5 ns and 0.6 ns), at most six stages. Placement parasitics gave
+       3.019 ns and 0.519 ns in r06.
      - ``make clock_latency_routed``
    * - DR9
      - no t9 or t10 path at one candidate; setup met at placement (+0.79 ns)
      - r04
    * - DR10
-     - **miss**: 466 trunk segments off met4 and met5, mostly horizontal
-       runs on met3; the router's check is clean
+     - **miss**: 513 of 4,704 trunk segments off met4 and met5, mostly
+       short east-west hops on met3 in the tap and rib nets; the spine is
+       one met5 wire of 2,135 um; the router's check is clean
      - ``make clock_routes``, sign-off ``routing``
    * - R1, R2, R4, R5
      - pass
      - bench runs ``hold``, ``ring_reset``, ``tables_in_run``; sign-off
        ``crossings``
    * - R3
-     - the grade check passes; sign-off's ``slack`` and ``electrical`` time
-       the routed block with the grade and list the misses of r09
+     - the grade check passes; sign-off's ``slack`` passes with the grade,
+       and ``electrical`` lists the misses of r11
      - ``make check_grade``, sign-off
+   * - R6
+     - **miss**, reduced: one SRAM read-data pin over its load (30.24 fF),
+       against 148 in r09
+     - sign-off ``electrical``
+   * - R7
+     - pass: no PDN-0110 in the power grid log; ``grid`` and ``ir`` pass
+     - r11
 
-DR8 and DR10 share a cause. The global router's 6.9 um rows do not line up
-with the 13.6 um gaps between met5 straps, so a trunk guide on met5 often
-falls on a row that holds a strap, where the 9.6 um of the trunk rule
-cannot fit. The detailed router then takes met3, whose resistance per
-micron at 0.3 um is about 20 times that of the 3.2 um met5 trunk, which
-adds delay unevenly across the spine.
+DR8 and DR10 share a cause. The trunk's local tap and rib nets make short
+east-west hops between met5 gaps 13.6 um apart, and the detailed router
+takes met3 for them at minimum width, whose resistance per micron is about
+20 times that of the 3.2 um met5 trunk. Aligning the met5 guides to the gap
+centres (r11) put the spine on met5 for its whole length and took the
+insertion delay from 3.924 ns to 3.583 ns, but the hops stayed on met3.

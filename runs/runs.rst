@@ -101,12 +101,32 @@ reports after the stage, macros included, and utilization is over the core.
      - 0
      - 0
      - SIGNOFF OPEN, 27 checks passed; insertion 3.92 ns, skew 1.16 ns
+   * - r10
+     - CANDIDATES = 1, rows flush and 41.4 um in
+     - global route and repair
+     - -0.255 / 0.000
+     -
+     - +0.097 / +0.107 (fast)
+     - 0
+     - not run
+     - trunk-first detailed route stopped (DRT-0218)
+   * - r11
+     - CANDIDATES = 1, rows 41.4 um in
+     - GDS, views, full sign-off
+     - 0 (+0.442)
+     - 0
+     - +0.010 (fast)
+     - 0
+     - 0
+     - SIGNOFF FAIL, 26 checks passed; insertion 3.58 ns, skew 0.93 ns
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
 fast corner). The records are r01_first_synthesis.rst, r02_sizing.rst,
 r03_place_c2.rst, r04_place_c1.rst, r05_clock_tree.rst, r06_make_cts.rst,
-r07_first_route.rst, r08_first_signoff.rst and r09_full_pass.rst.
+r07_first_route.rst, r08_first_signoff.rst, r09_full_pass.rst,
+r10_route_attempts.rst and r11_strip_floorplan.rst. The r10 figures are at
+global route, flush rows first.
 
 ``runs/signoff.csv`` holds the main figures of r09. It is written by
 ``signoff run signoff/nagoya_bps.toml --record``, and sign-off's ``record``
