@@ -59,8 +59,9 @@ Power
 The block's supplies are ``VPWR`` and ``VGND``, which also feed the SRAM
 macros. The formatter's grid joins the block at the west and east ends of its
 met5 straps, and the static IR-drop figures assume exactly those feed points.
-The block uses met5 for its power straps and its clock trunk only, so the
-chip grid may cross it on met5 only where it meets the block's straps.
+The block uses met5 for its power straps and its clock trunk, and for two
+short signal runs that signoff/pending lists, so the chip grid may cross it
+on met5 only where it meets the block's straps.
 
 Resets
 ------

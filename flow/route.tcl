@@ -210,6 +210,23 @@ while {[check_antennas] && $rounds < 3} {
     detailed_route {*}$route_options
     incr rounds
 }
+
+# Signal nets on met5
+# In an antenna round the router can run a net that has just got a diode
+# over met5 (three nets in r11). Those nets lose their wires and are routed
+# again in this session, since a new session stops on pin access
+# (DRT-1231). A net whose new guides reach met5 goes back there (two in r12).
+for {set pass 0} {$pass < 2} {incr pass} {
+    set high [signal_nets_above [lindex [split $signal_layers -] end] $trunk_rules]
+    puts "route: [llength $high] signal nets with wires above the signal layers"
+    if {![llength $high]} {
+        break
+    }
+    foreach net $high {
+        odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route {*}$route_options
+}
 check_antennas -report_file $out/antenna.rpt
 elapsed "antenna rounds after detailed route: $rounds"
 

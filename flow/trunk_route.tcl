@@ -130,3 +130,24 @@ proc spine_guides {net_name} {
     }
     return $lines
 }
+
+# Signal nets with wires above a layer, the trunk nets left out
+proc signal_nets_above {highest trunk} {
+    set limit [[[ord::get_db_tech] findLayer $highest] getRoutingLevel]
+    set opcodes {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE}
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $trunk $net] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        while {[set opcode [lindex $opcodes [$decoder next]]] ne "END_DECODE"} {
+            if {$opcode in {PATH JUNCTION SHORT VWIRE VIA TECH_VIA} && [[$decoder getLayer] getRoutingLevel] > $limit} {
+                lappend found $net
+                break
+            }
+        }
+    }
+    return $found
+}

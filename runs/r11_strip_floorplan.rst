@@ -160,6 +160,7 @@ same two pins, with 749 and then 1,500 markers, and was stopped. The router
 stops on these pins in a new session on this routed database, so rerouting
 the met5 nets belongs in the route stage's own session.
 
-runs/r11_final.png is the picture that the GDS stage writes
-(``build/final/nagoya_bps.png``, drawn by ``flow/final.tcl``). Not run on this build: a sign-off run with ``--record``, and any change to
-the leaf clustering of the clock tree.
+runs/r11_final.png is the picture that the final stage draws
+(``build/final/nagoya_bps.png``, by ``flow/final.tcl``). Not run on this
+build: a sign-off run with ``--record``, and any change to the leaf
+clustering of the clock tree.

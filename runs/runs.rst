@@ -119,15 +119,24 @@ reports after the stage, macros included, and utilization is over the core.
      - 0
      - 0
      - SIGNOFF FAIL, 26 checks passed; insertion 3.58 ns, skew 0.93 ns
+   * - r12
+     - r11 with signal nets on met5 routed again
+     - GDS, views, full sign-off
+     - 0 (+0.442)
+     - 0
+     - +0.010 (fast)
+     - 0
+     - 0
+     - SIGNOFF OPEN, 26 checks passed; 2 signal nets on met5
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
 fast corner). The records are r01_first_synthesis.rst, r02_sizing.rst,
 r03_place_c2.rst, r04_place_c1.rst, r05_clock_tree.rst, r06_make_cts.rst,
 r07_first_route.rst, r08_first_signoff.rst, r09_full_pass.rst,
-r10_route_attempts.rst and r11_strip_floorplan.rst. The r10 figures are at
-global route, flush rows first.
+r10_route_attempts.rst, r11_strip_floorplan.rst and r12_met5_nets.rst. The
+r10 figures are at global route, flush rows first.
 
-``runs/signoff.csv`` holds the main figures of r09. It is written by
+``runs/signoff.csv`` holds the main figures of r12. It is written by
 ``signoff run signoff/nagoya_bps.toml --record``, and sign-off's ``record``
 check compares each later run with it.

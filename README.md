@@ -8,21 +8,22 @@ line deep to the formatter's DRAM writer. It is one flat block, `nagoya_bps`,
 in sky130hd with seven sky130 SRAM macros, at 75 MHz under the long-life
 grade (ss, 1.60 V, 100 C, 6% aging on cell delays).
 
-![Final layout, met2 to met5](runs/r11_final.png)
+![Final layout, met2 to met5](runs/r12_final.png)
 
 **Status: not signed off.** The block has been taken through every stage to
 GDS and hand-off views by `make`, and the full sign-off has run on it
-(runs/r11_strip_floorplan.rst). Setup and hold are met in both modes at
-every corner, and 26 checks pass. `electrical` and `clocks` are open, and
-`record` failed because the figures recorded in r09 have since moved. The
+(runs/r11_strip_floorplan.rst, runs/r12_met5_nets.rst). Setup and hold are
+met in both modes at every corner, and it ends `SIGNOFF OPEN` with 26
+checks passed and `electrical` and `clocks` open. The
 misses stand in `signoff/pending` with their figures and causes, as do the
 misses of the project's own clock-tree and layer checks. The RTL is frozen
 at commit `d464ba4` (doc/specification.rst, section RTL freeze).
 
 ## Targets and results
 
-Figures are from r11, built by the flow of commit `56e4979`, at the slow
-corner with aging and extracted parasitics unless stated.
+Figures are from r12, the r11 build with its route stage run again by the
+flow of this commit, at the slow corner with aging and extracted parasitics
+unless stated. Where r11 is named, r12 gave the same figure.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -37,7 +38,7 @@ corner with aging and extracted parasitics unless stated.
 | Outline | 1.5:1 rectangle | 2833.6 x 1890.4 um die (1.499) | r04 |
 | Insertion delay, skew | 3.5 ns, 0.6 ns | **miss**: 3.583 ns, 0.933 ns, at most six stages | r11, `make clock_latency_routed` |
 | Static IR drop | 2.5% per rail | 0.36% (6.45 mV) on VPWR, 0.35% on VGND, fed at the met5 strap ends | r11, sign-off `ir` |
-| Signal layers | met1 to met4 | **miss**: 3 of 44,061 signal nets have wires on met5 | r11, `make signal_layers` |
+| Signal layers | met1 to met4 | **miss**: 2 of 44,061 signal nets have wires on met5 | r12, `make signal_layers` |
 | Clock trunk | met4 and met5, twice minimum width | **miss**: 513 of 4,704 trunk segments off met4 and met5 | r11, `make clock_routes` |
 | Routing, DRC, LVS, antenna | clean | 0 router violations; DRC and LVS clean (SRAMs as black boxes, density not checked); antenna clean | r11, sign-off |
 | Reset check | no unknown control output after reset | 0 unknown in 1,919 core cycles | `make fourstate_check` |
