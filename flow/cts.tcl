@@ -90,9 +90,13 @@ foreach net $tap_nets {
 }
 
 # A register leaf buffer whose loads lie wide apart is cloned for compact
-# groups, to keep the 150 ps clock slew at the typical corner.
+# groups, to keep the 150 ps clock slew at the typical corner. A leaf that
+# keeps one group is moved to its centre as well, because the tree builder
+# can leave it across a macro from its registers (500 um in r12, with 285 ps
+# at the typical corner).
 set leaf_spread 150
 set leaf_clones 0
+set leaf_moves 0
 foreach net $register_taps {
     foreach pin [loads $net] {
         set inst [$pin getInst]
@@ -100,10 +104,18 @@ foreach net $register_taps {
             continue
         }
         set groups [split_pins [located [loads [[$inst findITerm X] getNet]]] 1 [expr {round($leaf_spread * $dbu)}]]
-        incr leaf_clones [clone_for_groups $inst X $groups]
+        if {[llength $groups] > 1} {
+            incr leaf_clones [clone_for_groups $inst X $groups]
+            continue
+        }
+        lassign [nearest_site [$inst getMaster] {*}[centroid [lindex $groups 0]]] column row orient
+        $inst setPlacementStatus PLACED
+        $inst setOrient $orient
+        $inst setLocation $column $row
+        incr leaf_moves
     }
 }
-puts "cts: $removed root and branch buffers taken out, $leaf_clones leaf buffer clones"
+puts "cts: $removed root and branch buffers taken out, $leaf_clones leaf buffer clones, $leaf_moves leaf buffers centred"
 
 foreach item $macro_leaves {
     lassign $item leaf net

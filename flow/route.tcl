@@ -82,9 +82,12 @@ write_timing $out route global
 # -0.013 ns and hold at -0.074 ns. Slew and load are first repaired with
 # margin on placement estimates, since with global-route parasitics every
 # repaired net is routed again at once, and that pass had not finished
-# after 13 minutes. A second pass without margin then works on the global
-# routes, once the new nets have global routes (it crashed in
-# getPinGridPositions on a new net before).
+# after 13 minutes. A second pass then works on the global routes, once
+# the new nets have global routes (it crashed in getPinGridPositions on a
+# new net before). It keeps a margin as well, since in r12 the extracted
+# wires and the diodes of the antenna rounds left 94 pins up to 22% over
+# the transition limit and one SRAM output 10% over its load limit, all
+# within limits on the global routes.
 # The test nets are freed from case analysis while design rules are
 # repaired, as in the scan stage. The flow SDC would free them for timing
 # repair too, which then chases test_mode paths that no mode has.
@@ -105,7 +108,7 @@ global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 grt::set_allow_congestion 1
-repair_design
+repair_design -slew_margin 25 -cap_margin 20
 set_case_analysis 0 $test_ports
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
@@ -206,6 +209,7 @@ set rounds 0
 while {[check_antennas] && $rounds < 3} {
     set_routing_layers -signal $signal_layers -clock met4-met5
     repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 1 -ratio_margin 30 -allow_congestion
+    puts "route: [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
     set_routing_layers -signal met1-met5 -clock met4-met5
     detailed_route {*}$route_options
     incr rounds
@@ -213,15 +217,18 @@ while {[check_antennas] && $rounds < 3} {
 
 # Signal nets on met5
 # In an antenna round the router can run a net that has just got a diode
-# over met5 (three nets in r11). Those nets lose their wires and are routed
-# again in this session, since a new session stops on pin access
-# (DRT-1231). A net whose new guides reach met5 goes back there (two in r12).
+# over met5 (three nets in r11), following a met5 guide from the round's
+# global route (two of them again after a reroute in r12). Those guides
+# are moved to met3 after each round. Any net still found above met4 loses
+# its wires and is routed again in this session, since a new session stops
+# on pin access (DRT-1231).
 for {set pass 0} {$pass < 2} {incr pass} {
     set high [signal_nets_above [lindex [split $signal_layers -] end] $trunk_rules]
     puts "route: [llength $high] signal nets with wires above the signal layers"
     if {![llength $high]} {
         break
     }
+    lower_signal_guides $trunk_rules
     foreach net $high {
         odb::dbWire_destroy [$net getWire]
     }

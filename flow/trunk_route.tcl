@@ -151,3 +151,39 @@ proc signal_nets_above {highest trunk} {
     }
     return $found
 }
+
+# Signal guides above the signal layers
+# An incremental global route with the trunk layers in reach can give a
+# signal net a met5 guide, and the detailed router then follows it. Each
+# such guide, with the met4 guides that lead up to it, is moved to met3,
+# which runs the same way as met5, so the detailed router keeps the net
+# below met5.
+proc lower_signal_guides {trunk} {
+    set tech [ord::get_db_tech]
+    set met3 [$tech findLayer met3]
+    set met4 [$tech findLayer met4]
+    set met5 [$tech findLayer met5]
+    set lowered {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [dict exists $trunk $net]} {
+            continue
+        }
+        set high {}
+        foreach guide [$net getGuides] {
+            if {[$guide getLayer] eq $met5 || ([$guide getLayer] eq $met4 && [$guide getViaLayer] eq $met5)} {
+                lappend high $guide
+            }
+        }
+        if {![llength $high]} {
+            continue
+        }
+        foreach guide $high {
+            set box [$guide getBox]
+            set congested [$guide isCongested]
+            odb::dbGuide_destroy $guide
+            odb::dbGuide_create $net $met3 $met3 $box $congested
+        }
+        lappend lowered $net
+    }
+    return $lowered
+}
