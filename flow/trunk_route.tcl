@@ -187,3 +187,23 @@ proc lower_signal_guides {trunk} {
     }
     return $lowered
 }
+
+# Guides of a net, as lines of the guide file
+proc guide_lines {net} {
+    lmap guide [$net getGuides] {
+        set box [$guide getBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]
+    }
+}
+
+proc replace_guides {net lines} {
+    set tech [ord::get_db_tech]
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    foreach line $lines {
+        lassign $line xl yl xh yh name
+        set layer [$tech findLayer $name]
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $xl $yl $xh $yh] 0
+    }
+}
