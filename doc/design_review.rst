@@ -181,7 +181,7 @@ not through the planes. The exact-pair check turns itself on again at 2 or
 3 candidates.
 
 The table below gives each finding's test or run on the routed block of
-r11 (runs/r11_strip_floorplan.rst).
+r14 (runs/r14_clock_trim.rst), unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -201,30 +201,30 @@ r11 (runs/r11_strip_floorplan.rst).
      - pass: seven macros, 60 um apart, 46.0% starting utilization
      - ``make check_floorplan``
    * - DR8
-     - **miss**: insertion delay 3.583 ns and skew 0.933 ns over 10,431
-       sinks at the slow corner with aging and extracted parasitics (limits
-       3.5 ns and 0.6 ns), at most six stages. Placement parasitics gave
-       3.019 ns and 0.519 ns in r06.
+     - **miss**: skew 0.817 ns over 10,431 sinks at the slow corner with
+       aging and extracted parasitics (limit 0.6 ns); insertion delay
+       3.477 ns meets 3.5 ns; at most six stages (r14). Placement
+       parasitics gave 3.019 ns and 0.519 ns in r06.
      - ``make clock_latency_routed``
    * - DR9
      - no t9 or t10 path at one candidate; setup met at placement (+0.79 ns)
      - r04
    * - DR10
-     - **miss**: 513 of 4,704 trunk segments off met4 and met5, mostly
-       short east-west hops on met3 in the tap and rib nets; the spine is
-       one met5 wire of 2,135 um; the router's check is clean
+     - **miss**: 668 of 5,250 trunk segments off met4 and met5 (r14),
+       mostly short east-west hops on met3 in the tap and rib nets; the
+       spine is one met5 wire of 2,135 um; the router's check is clean
      - ``make clock_routes``, sign-off ``routing``
    * - R1, R2, R4, R5
      - pass
      - bench runs ``hold``, ``ring_reset``, ``tables_in_run``; sign-off
        ``crossings``
    * - R3
-     - the grade check passes; sign-off's ``slack`` passes with the grade,
-       and ``electrical`` lists the misses of r11
+     - the grade check passes; sign-off's ``slack`` and ``clocks`` pass
+       with the grade, and ``electrical`` lists the misses of r14
      - ``make check_grade``, sign-off
    * - R6
-     - **miss**, reduced: one SRAM read-data pin over its load (30.24 fF),
-       against 148 in r09
+     - pass: every SRAM read-data pin within its load since the route
+       stage's second repair keeps a margin (r14), against 148 over in r09
      - sign-off ``electrical``
    * - R7
      - pass: no PDN-0110 in the power grid log; ``grid`` and ``ir`` pass
@@ -236,3 +236,8 @@ takes met3 for them at minimum width, whose resistance per micron is about
 20 times that of the 3.2 um met5 trunk. Aligning the met5 guides to the gap
 centres (r11) put the spine on met5 for its whole length and took the
 insertion delay from 3.924 ns to 3.583 ns, but the hops stayed on met3.
+Those hops also make the routed clock nets carry 1.3 to 2.4 times the wire
+capacitance that the clock stage estimates, so the route stage sizes the
+clock buffers once more on extracted wires (r14). That took the insertion
+delay to 3.477 ns, but the skew stayed at 0.817 ns, because the trunk nets
+of the resized buffers were routed again along other paths.

@@ -128,15 +128,36 @@ reports after the stage, macros included, and utilization is over the core.
      - 0
      - 0
      - SIGNOFF OPEN, 26 checks passed; 2 signal nets on met5
+   * - r13
+     - r12 with leaf buffers centred, repair margin on global routes
+     - GDS, views (sign-off stopped)
+     - 0 (+0.372)
+     - 0
+     - -0.005 (fast)
+     - 0
+     - 0
+     - 12 slew pins at the route stage; insertion 3.80 ns, skew 1.14 ns
+   * - r14
+     - r13 with the clock trim on extracted wires
+     - GDS, views, full sign-off
+     - 0 (+0.352)
+     - 0
+     - +0.006 (fast)
+     - 0
+     - 0
+     - SIGNOFF OPEN with the pending list of this commit, 28 checks passed;
+       insertion 3.48 ns, skew 0.82 ns
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
 fast corner). The records are r01_first_synthesis.rst, r02_sizing.rst,
 r03_place_c2.rst, r04_place_c1.rst, r05_clock_tree.rst, r06_make_cts.rst,
 r07_first_route.rst, r08_first_signoff.rst, r09_full_pass.rst,
-r10_route_attempts.rst, r11_strip_floorplan.rst and r12_met5_nets.rst. The
-r10 figures are at global route, flush rows first.
+r10_route_attempts.rst, r11_strip_floorplan.rst, r12_met5_nets.rst,
+r13_leaf_margin.rst and r14_clock_trim.rst. The r10 figures are at global
+route, flush rows first.
 
-``runs/signoff.csv`` holds the main figures of r12. It is written by
+``runs/signoff.csv`` holds the main figures of r12, and r14's lie within
+2% of them (sign-off ``record`` passed). It is written by
 ``signoff run signoff/nagoya_bps.toml --record``, and sign-off's ``record``
 check compares each later run with it.

@@ -8,44 +8,43 @@ line deep to the formatter's DRAM writer. It is one flat block, `nagoya_bps`,
 in sky130hd with seven sky130 SRAM macros, at 75 MHz under the long-life
 grade (ss, 1.60 V, 100 C, 6% aging on cell delays).
 
-![Final layout, met2 to met5](runs/r12_final.png)
+![Final layout, met2 to met5](runs/r14_final.png)
 
 **Status: not signed off.** The block has been taken through every stage to
 GDS and hand-off views by `make`, and the full sign-off has run on it
-(runs/r11_strip_floorplan.rst, runs/r12_met5_nets.rst). Setup and hold are
-met in both modes at every corner, and it ends `SIGNOFF OPEN` with 26
-checks passed and `electrical` and `clocks` open. The
-misses stand in `signoff/pending` with their figures and causes, as do the
-misses of the project's own clock-tree and layer checks. The RTL is frozen
+(runs/r14_clock_trim.rst). Setup and hold are met in both modes at every
+corner, and with this commit's pending list it ends `SIGNOFF OPEN` with 28
+checks passed and `electrical` open. The misses stand in `signoff/pending`
+with their figures and causes, as do the misses of the project's own
+clock-tree and layer checks. The RTL is frozen
 at commit `d464ba4` (doc/specification.rst, section RTL freeze).
 
 ## Targets and results
 
-Figures are from r12, the r11 build with its route stage run again by the
-flow of this commit, at the slow corner with aging and extracted parasitics
-unless stated. Where r11 is named, r12 gave the same figure.
+Figures are from r14, built by `make signoff` with the flow of this commit,
+at the slow corner with aging and extracted parasitics unless stated.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| core_clk | 75 MHz (13.333 ns) | setup +0.442 ns in both modes (SRAM paths are estimates, typical-only views) | r11, sign-off `slack` |
-| Hold | 0.05 ns uncertainty | +0.010 ns, worst over the three corners | r11, sign-off `slack` |
-| Transition, load | 0.75 ns, Liberty limits | **miss**: 94 pins over 0.75 ns (worst 0.914 ns), one SRAM output at 30.24 fF over 27.56 fF | r11, sign-off `electrical` |
-| Clock transition | 0.5 ns, 150 ps at the typical corner | **miss**: 285.1 ps on 8 of 10,508 clock pins at the typical corner | r11, sign-off `clocks` |
-| Throughput | at least 1.98 pixels per cycle | 2.000 (bench workload run) | r11, sign-off `goals` |
+| core_clk | 75 MHz (13.333 ns) | setup +0.352 ns in both modes (SRAM paths are estimates, typical-only views) | sign-off `slack` |
+| Hold | 0.05 ns uncertainty | +0.006 ns, worst over the three corners | sign-off `slack` |
+| Transition, load | 0.75 ns, Liberty limits | **miss**: 17 pins over 0.75 ns (worst 0.870 ns); every load within its limit | sign-off `electrical` |
+| Clock transition | 0.5 ns, 150 ps at the typical corner | met on all 10,508 clock pins | sign-off `clocks` |
+| Throughput | at least 1.98 pixels per cycle | 2.000 (bench workload run) | sign-off `goals` |
 | Latency, pixel to code pair | at most 11 cycles | 10 cycles on all 6,149 probed pairs | `make latency_probe` |
-| Size | about 35,000 cells, at most 70,000 | 30,640 cells, buffers and ties aside | r11, sign-off `size` |
+| Size | about 35,000 cells, at most 70,000 | 30,640 cells, buffers and ties aside | sign-off `size` |
 | Starting utilization | 46% | 46.00% | `make check_floorplan` |
 | Outline | 1.5:1 rectangle | 2833.6 x 1890.4 um die (1.499) | r04 |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | **miss**: 3.583 ns, 0.933 ns, at most six stages | r11, `make clock_latency_routed` |
-| Static IR drop | 2.5% per rail | 0.36% (6.45 mV) on VPWR, 0.35% on VGND, fed at the met5 strap ends | r11, sign-off `ir` |
-| Signal layers | met1 to met4 | **miss**: 2 of 44,061 signal nets have wires on met5 | r12, `make signal_layers` |
-| Clock trunk | met4 and met5, twice minimum width | **miss**: 513 of 4,704 trunk segments off met4 and met5 | r11, `make clock_routes` |
-| Routing, DRC, LVS, antenna | clean | 0 router violations; DRC and LVS clean (SRAMs as black boxes, density not checked); antenna clean | r11, sign-off |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.477 ns; **miss**: skew 0.817 ns; at most six stages | `make clock_latency_routed` |
+| Static IR drop | 2.5% per rail | 0.36% (6.46 mV) on VPWR, 0.35% on VGND, fed at the met5 strap ends | sign-off `ir` |
+| Signal layers | met1 to met4 | **miss**: 1 of 44,144 signal nets has wires on met5 | `make signal_layers` |
+| Clock trunk | met4 and met5, twice minimum width | **miss**: 668 of 5,250 trunk segments off met4 and met5 | `make clock_routes` |
+| Routing, DRC, LVS, antenna | clean | 0 router violations; DRC and LVS clean (SRAMs as black boxes, density not checked); antenna clean | sign-off |
 | Reset check | no unknown control output after reset | 0 unknown in 1,919 core cycles | `make fourstate_check` |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | r11, sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.7% and 99.0% | r11, sign-off `coverage` |
-| Scan shift | every chain | 9 chains pass on the final netlist | r11, `make scan_shift_final` |
-| Gate-level simulation | every bench run | 20 of 20 on the synthesized and the final netlist | r11, sign-off `gatesim` |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.7% and 99.0% | sign-off `coverage` |
+| Scan shift | every chain | 9 chains pass on the final netlist | `make scan_shift_final` |
+| Gate-level simulation | every bench run | 20 of 20 on the synthesized and the final netlist | sign-off `gatesim` |
 
 ## Layout of the repository
 
@@ -91,8 +90,9 @@ placed database. It takes about 15 minutes.
 then runs the project's own checks (`make layout_checks check_grade
 rtl_checks`) and `signoff run signoff/nagoya_bps.toml` into
 `build/signoff/full`. Every part runs even when an earlier one fails, and
-the target fails if any did. On 8 threads the stages took about 85 minutes in
-r11, 63 of them in routing, and the sign-off run 35 minutes. An ECO round,
+the target fails if any did. On 8 threads the route stage took 95 minutes in
+r14, the other stages about 22 minutes in r11, and the sign-off run 20
+minutes. An ECO round,
 when timing calls for one, adds about 30 minutes.
 
 Each stage writes a checkpoint under `build/STAGE/` and is rebuilt only when
