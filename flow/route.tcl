@@ -210,53 +210,54 @@ elapsed "detailed route"
 # since extraction in this session would drop the router's patches. They
 # are put in here, where the detailed router keeps its pin access, with an
 # incremental global route as in the antenna rounds. The trunk nets on the
-# resized buffers get their guides aligned to the met5 gaps again.
-set trim_log [exec openroad -exit -no_splash -threads $threads -log $out/clock_trim.log \
-    [file join [file dirname [info script]] clock_trim.tcl] 2>@1]
-puts [join [regexp -all -inline -line {^clock trim:.*$} $trim_log] "\n"]
-set channel [open $out/clock_trim.txt]
-set resized [string trim [read $channel]]
-close $channel
-
+# resized buffers keep their guides, because with new ones they were routed
+# again along other paths and one tap net fell from 0.34 pF to 0.11 pF,
+# which left its sinks 0.24 ns early (r14). A second round trims what the
+# first one's routes changed.
 set block [ord::get_db_block]
-set firm {}
-set trim_nets {}
-set_routing_layers -signal $signal_layers -clock met4-met5
-global_route -start_incremental
-foreach {name master} $resized {
-    set inst [$block findInst $name]
-    if {[$inst getPlacementStatus] eq "FIRM"} {
-        lappend firm $inst
-        $inst setPlacementStatus PLACED
+for {set round 1} {$round <= 2} {incr round} {
+    write_db $out/$top.odb
+    set trim_log [exec openroad -exit -no_splash -threads $threads -log $out/clock_trim_$round.log \
+        [file join [file dirname [info script]] clock_trim.tcl] 2>@1]
+    puts [join [regexp -all -inline -line {^clock trim:.*$} $trim_log] "\n"]
+    set channel [open $out/clock_trim.txt]
+    set resized [string trim [read $channel]]
+    close $channel
+    if {![llength $resized]} {
+        break
     }
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
-    foreach pin [$inst getITerms] {
-        if {[$pin getNet] ne "NULL" && [dict exists $trunk_rules [$pin getNet]]} {
-            dict set trim_nets [$pin getNet] 1
+
+    set firm {}
+    set trim_guides {}
+    set_routing_layers -signal $signal_layers -clock met4-met5
+    global_route -start_incremental
+    foreach {name master} $resized {
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            lappend firm $inst
+            $inst setPlacementStatus PLACED
+        }
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && [dict exists $trunk_rules $net]} {
+                dict set trim_guides $net [guide_lines $net]
+            }
         }
     }
+    detailed_placement
+    foreach inst $firm {
+        $inst setPlacementStatus FIRM
+    }
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion
+    dict for {net lines} $trim_guides {
+        replace_guides $net $lines
+    }
+    puts "route: trim round $round, [expr {[llength $resized] / 2}] clock buffers resized, [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
+    set_routing_layers -signal met1-met5 -clock met4-met5
+    detailed_route {*}$route_options
 }
-detailed_placement
-foreach inst $firm {
-    $inst setPlacementStatus FIRM
-}
-check_placement -verbose
-global_route -end_incremental -allow_congestion
-
-set trim_guides {}
-foreach net [dict keys $trim_nets] {
-    dict set trim_guides [$net getName] [guide_lines $net]
-}
-set trim_guides [align_trunk_guides $trim_guides $trunk_nets]
-if {[dict exists $trim_guides clock_spine]} {
-    dict set trim_guides clock_spine [spine_guides clock_spine]
-}
-dict for {name lines} $trim_guides {
-    replace_guides [$block findNet $name] $lines
-}
-puts "route: [expr {[llength $resized] / 2}] clock buffers resized, [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
-set_routing_layers -signal met1-met5 -clock met4-met5
-detailed_route {*}$route_options
 elapsed "clock trim"
 
 # Each repair after detailed routing costs another detailed route. The
