@@ -47,8 +47,8 @@ field selects the instance (0 for the first on the chain).
 ``core_clk`` enters at the southwest corner, next to the formatter's clock
 generator, and its tree inside the block is balanced to an insertion delay of
 at most 3.5 ns, so that the neighbours can be balanced against it. The
-routed tree of this revision meets that limit (3.477 ns) but has 0.817 ns of
-skew against 0.6 ns (runs/r14_clock_trim.rst), and the timing model in the views carries
+routed tree of this revision meets that limit (3.443 ns) but has 0.791 ns of
+skew against 0.6 ns (runs/r15_trim_guides.rst), and the timing model in the views carries
 the routed latency.
 ``ring_clk`` is asynchronous to ``core_clk`` and may be stopped while the
 ring is idle.
@@ -59,9 +59,8 @@ Power
 The block's supplies are ``VPWR`` and ``VGND``, which also feed the SRAM
 macros. The formatter's grid joins the block at the west and east ends of its
 met5 straps, and the static IR-drop figures assume exactly those feed points.
-The block uses met5 for its power straps and its clock trunk, and for one
-short signal run that signoff/pending lists, so the chip grid may cross it
-on met5 only where it meets the block's straps.
+The block uses met5 for its power straps and its clock trunk only, so the
+chip grid may cross it on met5 only where it meets the block's straps.
 
 Resets
 ------

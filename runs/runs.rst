@@ -145,8 +145,18 @@ reports after the stage, macros included, and utilization is over the core.
      - +0.006 (fast)
      - 0
      - 0
-     - SIGNOFF OPEN with the pending list of this commit, 28 checks passed;
+     - SIGNOFF OPEN with an updated pending list, 28 checks passed;
        insertion 3.48 ns, skew 0.82 ns
+   * - r15
+     - r14 with the trunk guides kept through the trim, two trim rounds
+     - GDS, views, full sign-off
+     - 0 (+0.441)
+     - 0
+     - +0.025 (fast)
+     - 0
+     - 0
+     - SIGNOFF OPEN with this commit's pending list, 28 checks passed;
+       insertion 3.44 ns, skew 0.79 ns
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
@@ -154,10 +164,10 @@ fast corner). The records are r01_first_synthesis.rst, r02_sizing.rst,
 r03_place_c2.rst, r04_place_c1.rst, r05_clock_tree.rst, r06_make_cts.rst,
 r07_first_route.rst, r08_first_signoff.rst, r09_full_pass.rst,
 r10_route_attempts.rst, r11_strip_floorplan.rst, r12_met5_nets.rst,
-r13_leaf_margin.rst and r14_clock_trim.rst. The r10 figures are at global
+r13_leaf_margin.rst, r14_clock_trim.rst and r15_trim_guides.rst. The r10 figures are at global
 route, flush rows first.
 
-``runs/signoff.csv`` holds the main figures of r12, and r14's lie within
-2% of them (sign-off ``record`` passed). It is written by
+``runs/signoff.csv`` holds the main figures of r12, and those of r14 and
+r15 lie within 2% of them (sign-off ``record`` passed). It is written by
 ``signoff run signoff/nagoya_bps.toml --record``, and sign-off's ``record``
 check compares each later run with it.
