@@ -145,8 +145,8 @@ reports after the stage, macros included, and utilization is over the core.
      - +0.006 (fast)
      - 0
      - 0
-     - SIGNOFF OPEN with an updated pending list, 28 checks passed;
-       insertion 3.48 ns, skew 0.82 ns
+     - 28 checks passed, ``electrical`` open, ``clocks`` failed on a stale
+       pending row; insertion 3.48 ns, skew 0.82 ns
    * - r15
      - r14 with the trunk guides kept through the trim, two trim rounds
      - GDS, views, full sign-off
@@ -155,8 +155,8 @@ reports after the stage, macros included, and utilization is over the core.
      - +0.025 (fast)
      - 0
      - 0
-     - SIGNOFF OPEN with this commit's pending list, 28 checks passed;
-       insertion 3.44 ns, skew 0.79 ns
+     - 28 checks passed, ``electrical`` open, ``clocks`` failed on a stale
+       pending row; insertion 3.44 ns, skew 0.79 ns
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the

@@ -12,9 +12,11 @@ grade (ss, 1.60 V, 100 C, 6% aging on cell delays).
 
 **Status: not signed off.** The block has been taken through every stage to
 GDS and hand-off views by `make`, and the full sign-off has run on it
-(runs/r14_clock_trim.rst, runs/r15_trim_guides.rst). Setup and hold are met in both modes at every
-corner, and with this commit's pending list it ends `SIGNOFF OPEN` with 28
-checks passed and `electrical` open. The misses stand in `signoff/pending`
+(runs/r15_trim_guides.rst). Setup and hold are met in both modes at every
+corner. The full run passed 28 checks and failed `clocks` only on a pending
+row that had nothing left to fail; with this commit's pending list,
+`clocks` passes and `electrical` stays open when those two are run again on
+the same build. The misses stand in `signoff/pending`
 with their figures and causes, as do the misses of the project's own
 clock-tree and layer checks. The RTL is frozen
 at commit `d464ba4` (doc/specification.rst, section RTL freeze).
