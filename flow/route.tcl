@@ -198,29 +198,89 @@ set route_options [list -output_drc $out/drc.rpt -verbose 1]
 set_routing_layers -signal met1-met5 -clock met4-met5
 file delete $out/drc.rpt
 detailed_route {*}$route_options
-write_db $out/$top.odb
+write_db $out/${top}_detailed.odb
 elapsed "detailed route"
+
+# Antenna rounds
+# Each repair after detailed routing costs another detailed route. The
+# global grid must reach met5 here, where the trunk wires lie (the router
+# aborts on wires above it), and overflow is allowed, which the detailed
+# router then clears. A trunk net that gets no diode keeps its guides, so
+# that the trim below holds (see the clock trim).
+#
+# In an antenna round the router can run a net that has just got a diode
+# over met5 (three nets in r11), following a met5 guide from the round's
+# global route (two of them again after a reroute in r12). Those guides
+# are moved to met3 after each round. Any net still found above met4 loses
+# its wires and is routed again in this session, since a new session stops
+# on pin access (DRT-1231).
+proc antenna_rounds {limit} {
+    global signal_layers route_options trunk_rules
+    set rounds 0
+    while {[check_antennas] && $rounds < $limit} {
+        set kept {}
+        dict for {net rule} $trunk_rules {
+            dict set kept $net [list [llength [$net getITerms]] [guide_lines $net]]
+        }
+        set_routing_layers -signal $signal_layers -clock met4-met5
+        repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 1 -ratio_margin 30 -allow_congestion
+        set rerouted 0
+        dict for {net entry} $kept {
+            lassign $entry pins lines
+            if {[llength [$net getITerms]] == $pins} {
+                replace_guides $net $lines
+            } else {
+                incr rerouted
+            }
+        }
+        puts "route: antenna round, $rerouted trunk nets with new diodes, [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
+        set_routing_layers -signal met1-met5 -clock met4-met5
+        detailed_route {*}$route_options
+        incr rounds
+    }
+
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set high [signal_nets_above [lindex [split $signal_layers -] end] $trunk_rules]
+        puts "route: [llength $high] signal nets with wires above the signal layers"
+        if {![llength $high]} {
+            break
+        }
+        lower_signal_guides $trunk_rules
+        foreach net $high {
+            odb::dbWire_destroy [$net getWire]
+        }
+        detailed_route {*}$route_options
+    }
+    return $rounds
+}
+
+set rounds [antenna_rounds 3]
+elapsed "antenna rounds after detailed route: $rounds"
 
 # Clock trim
 # On placement estimates the routed tree of r12 came to 3.58 ns insertion
 # and 0.93 ns skew, against 3.02 and 0.52 ns at the clock stage, because
 # its routed nets carry 1.3 to 2.4 times the estimated wire capacitance.
 # The clock buffer sizes are therefore chosen again on extracted wires, in
-# a session of its own (flow/clock_trim.tcl) on the database just written,
-# since extraction in this session would drop the router's patches. They
-# are put in here, where the detailed router keeps its pin access, with an
-# incremental global route as in the antenna rounds. The trunk nets on the
-# resized buffers keep their guides, because with new ones they were routed
-# again along other paths and one tap net fell from 0.34 pF to 0.11 pF,
-# which left its sinks 0.24 ns early (r14). A second round trims what the
-# first one's routes changed.
+# a session of its own (flow/route_trim.tcl) on the database just written,
+# since extraction in this session would drop the router's patches. The
+# same session sizes up the data drivers of nets whose extracted slew is
+# near the limit. The new sizes are put in here, where the detailed router
+# keeps its pin access, with an incremental global route as in the antenna
+# rounds. The trunk nets on the resized buffers keep their guides, because
+# with new ones they were routed again along other paths and one tap net
+# fell from 0.34 pF to 0.11 pF, which left its sinks 0.24 ns early (r14).
+# The trim comes after the antenna rounds, which reroute the trunk nets
+# that get diodes (one tap net fell from 0.35 pF to 0.11 pF after the trim
+# in r15), and a second round trims what the first one's routes and
+# antenna rounds changed.
 set block [ord::get_db_block]
 for {set round 1} {$round <= 2} {incr round} {
     write_db $out/$top.odb
-    set trim_log [exec openroad -exit -no_splash -threads $threads -log $out/clock_trim_$round.log \
-        [file join [file dirname [info script]] clock_trim.tcl] 2>@1]
-    puts [join [regexp -all -inline -line {^clock trim:.*$} $trim_log] "\n"]
-    set channel [open $out/clock_trim.txt]
+    set trim_log [exec openroad -exit -no_splash -threads $threads -log $out/trim_$round.log \
+        [file join [file dirname [info script]] route_trim.tcl] 2>@1]
+    puts [join [regexp -all -inline -line {^trim:.*$} $trim_log] "\n"]
+    set channel [open $out/trim.txt]
     set resized [string trim [read $channel]]
     close $channel
     if {![llength $resized]} {
@@ -250,51 +310,18 @@ for {set round 1} {$round <= 2} {incr round} {
         $inst setPlacementStatus FIRM
     }
     check_placement -verbose
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_trim.rpt
     dict for {net lines} $trim_guides {
         replace_guides $net $lines
     }
-    puts "route: trim round $round, [expr {[llength $resized] / 2}] clock buffers resized, [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
+    puts "route: trim round $round, [expr {[llength $resized] / 2}] cells resized, [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
     set_routing_layers -signal met1-met5 -clock met4-met5
     detailed_route {*}$route_options
-}
-elapsed "clock trim"
-
-# Each repair after detailed routing costs another detailed route. The
-# global grid must reach met5 here, where the trunk wires lie (the router
-# aborts on wires above it), and overflow is allowed, which the detailed
-# router then clears.
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    set_routing_layers -signal $signal_layers -clock met4-met5
-    repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 1 -ratio_margin 30 -allow_congestion
-    puts "route: [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
-    set_routing_layers -signal met1-met5 -clock met4-met5
-    detailed_route {*}$route_options
-    incr rounds
+    set rounds [antenna_rounds 2]
+    elapsed "trim round $round, antenna rounds after it: $rounds"
 }
 
-# Signal nets on met5
-# In an antenna round the router can run a net that has just got a diode
-# over met5 (three nets in r11), following a met5 guide from the round's
-# global route (two of them again after a reroute in r12). Those guides
-# are moved to met3 after each round. Any net still found above met4 loses
-# its wires and is routed again in this session, since a new session stops
-# on pin access (DRT-1231).
-for {set pass 0} {$pass < 2} {incr pass} {
-    set high [signal_nets_above [lindex [split $signal_layers -] end] $trunk_rules]
-    puts "route: [llength $high] signal nets with wires above the signal layers"
-    if {![llength $high]} {
-        break
-    }
-    lower_signal_guides $trunk_rules
-    foreach net $high {
-        odb::dbWire_destroy [$net getWire]
-    }
-    detailed_route {*}$route_options
-}
 check_antennas -report_file $out/antenna.rpt
-elapsed "antenna rounds after detailed route: $rounds"
 
 set markers 0
 if {[file exists $out/drc.rpt]} {

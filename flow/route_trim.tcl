@@ -1,4 +1,4 @@
-# Clock buffer sizes on the extracted wires of the routed block
+# Clock buffer and data driver sizes on the extracted wires of the routed block
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_nets.tcl]
 set out $build/route
@@ -11,8 +11,8 @@ read_constraints $sdc_func
 # Slow corner extraction
 define_process_corner -ext_model_index 0 max
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-write_spef $out/clock_trim.spef
-read_spef $out/clock_trim.spef
+write_spef $out/trim.spef
+read_spef $out/trim.spef
 
 # Window
 # Every sink of core_clk should see the edge between 2.9 and 3.4 ns. That
@@ -104,7 +104,7 @@ proc report_range {label} {
     global all_sinks
     sta::find_timing
     lassign [arrival_range $all_sinks] early late
-    puts [format "clock trim: %s, sinks at %.3f to %.3f ns, skew %.3f ns" $label [expr {$early * 1e9}] [expr {$late * 1e9}] [expr {($late - $early) * 1e9}]]
+    puts [format "trim: %s, sinks at %.3f to %.3f ns, skew %.3f ns" $label [expr {$early * 1e9}] [expr {$late * 1e9}] [expr {($late - $early) * 1e9}]]
 }
 
 # Sizes
@@ -150,8 +150,112 @@ foreach pass {1 2} {
     report_range "pass $pass, [dict size $changed] buffers resized"
 }
 
-set channel [open $out/clock_trim.txt w]
+# Data drivers
+# The second repair in the route stage keeps a 25% slew margin on global
+# routes, but some long nets come out of extraction with twice their
+# estimated capacitance, and r15 signed off with 8 pins up to 0.870 ns
+# against the 0.75 ns limit, all on nets driven by placement buffers. Each
+# buffer or inverter that drives a net with a pin over 0.6 ns takes the
+# smallest size that brings the net to 0.55 ns without its own input net
+# going over 0.6 ns, or its largest size where none does. The 0.15 ns left
+# covers the diodes and the reroutes of the last antenna round.
+set data_slew_high 0.6e-9
+set data_slew_target 0.55e-9
+set families {
+    sky130_fd_sc_hd__buf {2 4 6 8 12}
+    sky130_fd_sc_hd__inv {2 4 6 8 12}
+}
+
+proc net_vertices {net} {
+    set vertices {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+        lappend vertices {*}[$pin vertices]
+    }
+    return $vertices
+}
+
+proc worst_slew {vertices} {
+    set worst 0.0
+    foreach vertex $vertices {
+        foreach edge {rise fall} {
+            set worst [expr {max($worst, [$vertex slew $edge max])}]
+        }
+    }
+    return $worst
+}
+
+sta::find_timing
+set_max_transition [expr {$data_slew_high * 1e9}] [current_design]
+report_check_types -max_slew -violators
+utl::redirectStringBegin
+report_check_types -max_slew -violators
+set text [utl::redirectStringEnd]
+set drivers {}
+set other {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(.*)_(\d+)$} $master -> family size] && [dict exists $families $family]} {
+            dict set drivers [$inst getName] [list $family $net]
+        } else {
+            dict set other [$inst getName] $master
+        }
+    }
+}
+
+set data_changed {}
+foreach {name entry} $drivers {
+    lassign $entry family net
+    set inst [$block findInst $name]
+    set original [[$inst getMaster] getName]
+    set input_net [get_nets -quiet -of_objects [get_pins -quiet $name/A]]
+    set output_vertices [net_vertices $net]
+    set input_vertices [expr {$input_net eq "" ? {} : [net_vertices $input_net]}]
+    set all [concat $output_vertices $input_vertices]
+    refresh $all
+    set input_before [worst_slew $input_vertices]
+    set input_limit [expr {max($data_slew_high, $input_before)}]
+    set chosen {}
+    set fallback {}
+    foreach size [dict get $families $family] {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */${family}_$size] 0]
+        refresh $all
+        set output_slew [worst_slew $output_vertices]
+        set input_slew [worst_slew $input_vertices]
+        if {$input_slew <= $input_limit} {
+            set fallback ${family}_$size
+            if {$output_slew <= $data_slew_target} {
+                set chosen ${family}_$size
+                break
+            }
+        }
+    }
+    if {$chosen eq ""} {
+        set chosen [expr {$fallback eq "" ? $original : $fallback}]
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$chosen] 0]
+    refresh $all
+    if {$chosen ne $original} {
+        dict set data_changed $name $chosen
+    }
+    puts [format "trim: driver %s %s to %s, net slew %.3f ns" $name $original $chosen [expr {[worst_slew $output_vertices] * 1e9}]]
+}
+puts "trim: [dict size $data_changed] data drivers resized, [dict size $other] other drivers over [expr {$data_slew_high * 1e9}] ns left as they are"
+dict for {name master} $other {
+    puts "trim: left $name $master"
+}
+
+# Sizes to put in
+set channel [open $out/trim.txt w]
 foreach name [dict keys $changed] {
     puts $channel "$name [[[$block findInst $name] getMaster] getName]"
+}
+dict for {name master} $data_changed {
+    puts $channel "$name $master"
 }
 close $channel
