@@ -331,10 +331,10 @@ because an sdlclkp_4 keeps the 150 ps typical clock-pin transition only up to
 about 47 fF. A leaf buffer is placed at the centre of its registers. A trim
 after the tree resizes the early taps and buffers to slow them without moving
 the latest sink. Placement parasitics underestimate the routed clock nets by
-a factor of 1.3 to 2.4, so after the first detailed route the clock buffers
-are sized once more on extracted wires (flow/clock_trim.tcl), in two rounds
-and with clkbuf_1 and the clkdlybuf4s delay buffers available, to bring
-every sink into a window of 2.9 to 3.4 ns. Every clock net above the leaf buffers
+a factor of 1.3 to 2.4, so after the detailed route and its antenna rounds
+the clock buffers are sized once more on extracted wires
+(flow/route_trim.tcl), in two rounds and with clkbuf_1 and the clkdlybuf4s
+delay buffers available, to bring every sink into a window of 2.9 to 3.4 ns. Every clock net above the leaf buffers
 carries a non-default rule of twice minimum width and spacing (met4 0.60 um
 and 0.60 um, met5 3.20 um and 3.20 um) and is routed on met4 and met5 only.
 The targets at the slow corner with aging are an insertion delay of at most
