@@ -201,6 +201,29 @@ detailed_route {*}$route_options
 write_db $out/${top}_detailed.odb
 elapsed "detailed route"
 
+# Detailed route with a guide fallback
+# Where the detailed router cannot join a net's guides (DRT-0218), that net
+# gets guides over the box of its pins on met1 to met5 and the route is run
+# again.
+proc route_checked {} {
+    global route_options
+    for {set attempt 0} {$attempt < 3} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_options} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {![regexp {Guide is not connected to design for net (\S+)} "$log $message" -> name]} {
+            error $message
+        }
+        set net [[ord::get_db_block] findNet $name]
+        puts "route: guides of $name not joined, replaced by its pin box"
+        replace_guides $net [pin_box_guides $net]
+    }
+    error "route: detailed route stopped on guides three times"
+}
+
 # Antenna rounds
 # Each repair after detailed routing costs another detailed route. The
 # global grid must reach met5 here, where the trunk wires lie (the router
@@ -218,24 +241,13 @@ proc antenna_rounds {limit} {
     global signal_layers route_options trunk_rules
     set rounds 0
     while {[check_antennas] && $rounds < $limit} {
-        set kept {}
-        dict for {net rule} $trunk_rules {
-            dict set kept $net [list [llength [$net getITerms]] [guide_lines $net]]
-        }
+        set kept [save_trunk_guides [dict keys $trunk_rules]]
         set_routing_layers -signal $signal_layers -clock met4-met5
         repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 1 -ratio_margin 30 -allow_congestion
-        set rerouted 0
-        dict for {net entry} $kept {
-            lassign $entry pins lines
-            if {[llength [$net getITerms]] == $pins} {
-                replace_guides $net $lines
-            } else {
-                incr rerouted
-            }
-        }
-        puts "route: antenna round, $rerouted trunk nets with new diodes, [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
+        lassign [restore_trunk_guides $kept] rerouted moved
+        puts "route: antenna round, $rerouted trunk nets with new diodes, $moved trunk pins moved, [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
         set_routing_layers -signal met1-met5 -clock met4-met5
-        detailed_route {*}$route_options
+        route_checked
         incr rounds
     }
 
@@ -249,7 +261,7 @@ proc antenna_rounds {limit} {
         foreach net $high {
             odb::dbWire_destroy [$net getWire]
         }
-        detailed_route {*}$route_options
+        route_checked
     }
     return $rounds
 }
@@ -267,9 +279,9 @@ elapsed "antenna rounds after detailed route: $rounds"
 # same session sizes up the data drivers of nets whose extracted slew is
 # near the limit. The new sizes are put in here, where the detailed router
 # keeps its pin access, with an incremental global route as in the antenna
-# rounds. The trunk nets on the resized buffers keep their guides, because
-# with new ones they were routed again along other paths and one tap net
-# fell from 0.34 pF to 0.11 pF, which left its sinks 0.24 ns early (r14).
+# rounds. The trunk nets keep their guides, because with new ones they were
+# routed again along other paths and one tap net fell from 0.34 pF to
+# 0.11 pF, which left its sinks 0.24 ns early (r14).
 # The trim comes after the antenna rounds, which reroute the trunk nets
 # that get diodes (one tap net fell from 0.35 pF to 0.11 pF after the trim
 # in r15), and a second round trims what the first one's routes and
@@ -288,7 +300,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
 
     set firm {}
-    set trim_guides {}
+    set kept [save_trunk_guides [dict keys $trunk_rules]]
     set_routing_layers -signal $signal_layers -clock met4-met5
     global_route -start_incremental
     foreach {name master} $resized {
@@ -298,12 +310,6 @@ for {set round 1} {$round <= 2} {incr round} {
             $inst setPlacementStatus PLACED
         }
         replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
-        foreach pin [$inst getITerms] {
-            set net [$pin getNet]
-            if {$net ne "NULL" && [dict exists $trunk_rules $net]} {
-                dict set trim_guides $net [guide_lines $net]
-            }
-        }
     }
     detailed_placement
     foreach inst $firm {
@@ -311,12 +317,10 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     check_placement -verbose
     global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_trim.rpt
-    dict for {net lines} $trim_guides {
-        replace_guides $net $lines
-    }
-    puts "route: trim round $round, [expr {[llength $resized] / 2}] cells resized, [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
+    lassign [restore_trunk_guides $kept] new_pins moved
+    puts "route: trim round $round, [expr {[llength $resized] / 2}] cells resized, $moved trunk pins moved, [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
     set_routing_layers -signal met1-met5 -clock met4-met5
-    detailed_route {*}$route_options
+    route_checked
     set rounds [antenna_rounds 2]
     elapsed "trim round $round, antenna rounds after it: $rounds"
 }

@@ -158,12 +158,14 @@ foreach pass {1 2} {
 # buffer or inverter that drives a net with a pin over 0.6 ns takes the
 # smallest size that brings the net to 0.55 ns without its own input net
 # going over 0.6 ns, or its largest size where none does. The 0.15 ns left
-# covers the diodes and the reroutes of the last antenna round.
+# covers the diodes and the reroutes of the last antenna round. Repair also
+# puts clkbuf cells on long data nets (two were left over 0.6 ns in r16).
 set data_slew_high 0.6e-9
 set data_slew_target 0.55e-9
 set families {
     sky130_fd_sc_hd__buf {2 4 6 8 12}
     sky130_fd_sc_hd__inv {2 4 6 8 12}
+    sky130_fd_sc_hd__clkbuf {2 4 8 16}
 }
 
 proc net_vertices {net} {

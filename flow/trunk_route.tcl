@@ -207,3 +207,79 @@ proc replace_guides {net lines} {
         odb::dbGuide_create $net $layer $layer [odb::new_Rect $xl $yl $xh $yh] 0
     }
 }
+
+# Pin centres of a net, by instance and pin name
+proc pin_centres {net} {
+    set centres {}
+    foreach pin [$net getITerms] {
+        set box [$pin getBBox]
+        dict set centres "[[$pin getInst] getName]/[[$pin getMTerm] getName]" \
+            [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $centres
+}
+
+# Stack from met1 to met5 over the global cells of a box
+proc stack_lines {xl yl xh yh} {
+    lassign [snap_span $xl $xh [gcell_edges x]] left right
+    if {$right == $left} {
+        lassign [snap_span [expr {$xl - 1}] [expr {$xh + 1}] [gcell_edges x]] left right
+    }
+    lassign [snap_span $yl $yh [gcell_edges y]] bottom top
+    if {$top == $bottom} {
+        lassign [snap_span [expr {$yl - 1}] [expr {$yh + 1}] [gcell_edges y]] bottom top
+    }
+    lmap layer {met1 met2 met3 met4 met5} {list $left $bottom $right $top $layer}
+}
+
+# Trunk guides kept over a reroute
+# A trunk net keeps the guides that it had before an incremental global
+# route, so the detailed router keeps the corridors whose loads the trim
+# measured. The global router can give a net whose cells did not change new
+# guides that the detailed router cannot join (DRT-0218 on clock_spine in
+# r16), so every trunk net is put back, not only those on changed cells. A
+# net with new pins (a diode) keeps its new guides. Where legalization moved
+# a pin, a stack over the global cells between its old and new place joins
+# it to the kept guides.
+proc save_trunk_guides {nets} {
+    set saved {}
+    foreach net $nets {
+        dict set saved $net [list [pin_centres $net] [guide_lines $net]]
+    }
+    return $saved
+}
+
+proc restore_trunk_guides {saved} {
+    set new_pins 0
+    set moved 0
+    dict for {net entry} $saved {
+        lassign $entry before lines
+        set now [pin_centres $net]
+        if {[lsort [dict keys $now]] ne [lsort [dict keys $before]]} {
+            incr new_pins
+            continue
+        }
+        dict for {name centre} $now {
+            lassign [dict get $before $name] x0 y0
+            lassign $centre x1 y1
+            if {$x0 != $x1 || $y0 != $y1} {
+                lappend lines {*}[stack_lines [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+                incr moved
+            }
+        }
+        replace_guides $net $lines
+    }
+    return [list $new_pins $moved]
+}
+
+# Guides over the box of a net's pins, on met1 to met5, for a net whose
+# guides the detailed router could not join
+proc pin_box_guides {net} {
+    set xs {}
+    set ys {}
+    dict for {name centre} [pin_centres $net] {
+        lappend xs [lindex $centre 0]
+        lappend ys [lindex $centre 1]
+    }
+    stack_lines [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
