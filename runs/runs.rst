@@ -157,6 +157,15 @@ reports after the stage, macros included, and utilization is over the core.
      - 0
      - 28 checks passed, ``electrical`` open, ``clocks`` failed on a stale
        pending row; insertion 3.44 ns, skew 0.79 ns
+   * - r16
+     - clock trim after the antenna rounds, data drivers sized by the trim
+     - route stage, stopped in the second trim round (DRT-0218)
+     - 0 (global route)
+     - 0
+     - +0.118 (fast, global route)
+     - 0
+     -
+     - stopped; the trim measured 0.504 ns of skew on its first round's routes
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
@@ -164,7 +173,8 @@ fast corner). The records are r01_first_synthesis.rst, r02_sizing.rst,
 r03_place_c2.rst, r04_place_c1.rst, r05_clock_tree.rst, r06_make_cts.rst,
 r07_first_route.rst, r08_first_signoff.rst, r09_full_pass.rst,
 r10_route_attempts.rst, r11_strip_floorplan.rst, r12_met5_nets.rst,
-r13_leaf_margin.rst, r14_clock_trim.rst and r15_trim_guides.rst. The r10 figures are at global
+r13_leaf_margin.rst, r14_clock_trim.rst, r15_trim_guides.rst and
+r16_trim_after_antennas.rst. The r10 figures are at global
 route, flush rows first.
 
 ``runs/signoff.csv`` holds the main figures of r12, and those of r14 and
