@@ -181,7 +181,7 @@ not through the planes. The exact-pair check turns itself on again at 2 or
 3 candidates.
 
 The table below gives each finding's test or run on the routed block of
-r15 (runs/r15_trim_guides.rst), unless another run is named.
+r17 (runs/r17_trunk_guides_kept.rst), unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -201,18 +201,17 @@ r15 (runs/r15_trim_guides.rst), unless another run is named.
      - pass: seven macros, 60 um apart, 46.0% starting utilization
      - ``make check_floorplan``
    * - DR8
-     - **miss**: skew 0.791 ns over 10,431 sinks at the slow corner with
-       aging and extracted parasitics (limit 0.6 ns); insertion delay
-       3.443 ns meets 3.5 ns; at most six stages (r15). Placement
-       parasitics gave 3.019 ns and 0.519 ns in r06.
+     - pass: insertion delay 3.395 ns and skew 0.494 ns over 10,431 sinks
+       at the slow corner with aging and extracted parasitics; at most six
+       stages. Placement parasitics gave 3.019 ns and 0.519 ns in r06.
      - ``make clock_latency_routed``
    * - DR9
      - no t9 or t10 path at one candidate; setup met at placement (+0.79 ns)
      - r04
    * - DR10
-     - **miss**: 610 of 5,028 trunk segments off met4 and met5 (r15),
+     - **miss**: 546 of 4,962 trunk segments off met4 and met5,
        mostly short east-west hops on met3 in the tap and rib nets; the
-       spine is one met5 wire of 2,135 um; the router's check is clean
+       spine is one met5 wire of 2,126 um; the router's check is clean
      - ``make clock_routes``, sign-off ``routing``
    * - R1, R2, R4, R5
      - pass
@@ -220,11 +219,11 @@ r15 (runs/r15_trim_guides.rst), unless another run is named.
        ``crossings``
    * - R3
      - the grade check passes; sign-off's ``slack`` and ``clocks`` pass
-       with the grade, and ``electrical`` lists the misses of r15
+       with the grade, and so does ``electrical``
      - ``make check_grade``, sign-off
    * - R6
      - pass: every SRAM read-data pin within its load since the route
-       stage's second repair keeps a margin (r14, r15), against 148 over in r09
+       stage's second repair keeps a margin (r14 to r17), against 148 over in r09
      - sign-off ``electrical``
    * - R7
      - pass: no PDN-0110 in the power grid log; ``grid`` and ``ir`` pass
@@ -238,7 +237,9 @@ centres (r11) put the spine on met5 for its whole length and took the
 insertion delay from 3.924 ns to 3.583 ns, but the hops stayed on met3.
 Those hops also make the routed clock nets carry 1.3 to 2.4 times the wire
 capacitance that the clock stage estimates, so the route stage sizes the
-clock buffers once more on extracted wires (r14, r15). That took the
-insertion delay to 3.443 ns and, on the trim's own routes, the skew to
-0.503 ns, but the antenna rounds that follow it route some trunk nets again
-along other paths, and the skew of the final routes is 0.791 ns.
+clock buffers once more on extracted wires (r14 to r17). In r15 the
+antenna rounds after the trim routed some trunk nets again along other
+paths, and the skew of the final routes was 0.791 ns. Since r17 the trim
+comes after the antenna rounds, and every trunk net keeps its guides
+through each later reroute, so the final routes hold the trim's 0.494 ns.
+The met3 hops remain, and they are the DR10 miss.

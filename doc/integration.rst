@@ -47,9 +47,9 @@ field selects the instance (0 for the first on the chain).
 ``core_clk`` enters at the southwest corner, next to the formatter's clock
 generator, and its tree inside the block is balanced to an insertion delay of
 at most 3.5 ns, so that the neighbours can be balanced against it. The
-routed tree of this revision meets that limit (3.443 ns) but has 0.791 ns of
-skew against 0.6 ns (runs/r15_trim_guides.rst), and the timing model in the views carries
-the routed latency.
+routed tree of this revision has an insertion delay of 3.395 ns and a skew
+of 0.494 ns (runs/r17_trunk_guides_kept.rst), and the timing model in the
+views carries the routed latency.
 ``ring_clk`` is asynchronous to ``core_clk`` and may be stopped while the
 ring is idle.
 

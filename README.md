@@ -8,39 +8,40 @@ line deep to the formatter's DRAM writer. It is one flat block, `nagoya_bps`,
 in sky130hd with seven sky130 SRAM macros, at 75 MHz under the long-life
 grade (ss, 1.60 V, 100 C, 6% aging on cell delays).
 
-![Final layout, met2 to met5](runs/r15_final.png)
+![Final layout, met2 to met5](runs/r17_final.png)
 
 **Status: not signed off.** The block has been taken through every stage to
 GDS and hand-off views by `make`, and the full sign-off has run on it
-(runs/r15_trim_guides.rst). Setup and hold are met in both modes at every
-corner. The full run passed 28 checks and failed `clocks` only on a pending
-row that had nothing left to fail; with this commit's pending list,
-`clocks` passes and `electrical` stays open when those two are run again on
-the same build. The misses stand in `signoff/pending`
-with their figures and causes, as do the misses of the project's own
-clock-tree and layer checks. The RTL is frozen
-at commit `d464ba4` (doc/specification.rst, section RTL freeze).
+(runs/r17_trunk_guides_kept.rst). That run gave SIGNOFF PASS, with 30
+checks passed and none pending. Setup and hold are met in
+both modes at every corner, and the clock tree meets its insertion-delay
+and skew targets. Two of the project's own checks fail: the clock-route
+report finds trunk segments off met4 and met5, and two signal nets end on
+met5, so `make signoff` fails. Both stand in `signoff/pending` with their
+figures and causes. The
+RTL is frozen at commit `d464ba4` (doc/specification.rst, section RTL
+freeze).
 
 ## Targets and results
 
-Figures are from r15, built by `make signoff` with the flow of this commit,
+Figures are from r17, built by `make signoff` with the flow of this commit,
 at the slow corner with aging and extracted parasitics unless stated.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| core_clk | 75 MHz (13.333 ns) | setup +0.441 ns in both modes (SRAM paths are estimates, typical-only views) | sign-off `slack` |
-| Hold | 0.05 ns uncertainty | +0.025 ns, worst over the three corners | sign-off `slack` |
-| Transition, load | 0.75 ns, Liberty limits | **miss**: 8 pins over 0.75 ns (worst 0.870 ns); every load within its limit | sign-off `electrical` |
+| core_clk | 75 MHz (13.333 ns) | setup +0.368 ns in both modes (SRAM paths are estimates, typical-only views) | sign-off `slack` |
+| Hold | 0.05 ns uncertainty | +0.027 ns, worst over the three corners | sign-off `slack` |
+| Transition, load | 0.75 ns, Liberty limits | met on every pin at every corner | sign-off `electrical` |
 | Clock transition | 0.5 ns, 150 ps at the typical corner | met on all 10,508 clock pins | sign-off `clocks` |
 | Throughput | at least 1.98 pixels per cycle | 2.000 (bench workload run) | sign-off `goals` |
 | Latency, pixel to code pair | at most 11 cycles | 10 cycles on all 6,149 probed pairs | `make latency_probe` |
 | Size | about 35,000 cells, at most 70,000 | 30,640 cells, buffers and ties aside | sign-off `size` |
 | Starting utilization | 46% | 46.00% | `make check_floorplan` |
 | Outline | 1.5:1 rectangle | 2833.6 x 1890.4 um die (1.499) | r04 |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.443 ns; **miss**: skew 0.791 ns; at most six stages | `make clock_latency_routed` |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.395 ns, skew 0.494 ns; at most six stages | `make clock_latency_routed` |
 | Static IR drop | 2.5% per rail | 0.36% (6.46 mV) on VPWR, 0.35% on VGND, fed at the met5 strap ends | sign-off `ir` |
-| Signal layers | met1 to met4 | 44,144 signal nets, none above met4 | `make signal_layers` |
-| Clock trunk | met4 and met5, twice minimum width | **miss**: 610 of 5,028 trunk segments off met4 and met5 | `make clock_routes` |
+| Signal layers | met1 to met4 | **miss**: 2 of 44,144 signal nets with wires on met5 | `make signal_layers` |
+| Clock trunk | met4 and met5, twice minimum width | **miss**: 546 of 4,962 trunk segments off met4 and met5 | `make clock_routes` |
 | Routing, DRC, LVS, antenna | clean | 0 router violations; DRC and LVS clean (SRAMs as black boxes, density not checked); antenna clean | sign-off |
 | Reset check | no unknown control output after reset | 0 unknown in 1,919 core cycles | `make fourstate_check` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants` |
@@ -92,12 +93,12 @@ placed database. It takes about 15 minutes.
 then runs the project's own checks (`make layout_checks check_grade
 rtl_checks`) and `signoff run signoff/nagoya_bps.toml` into
 `build/signoff/full`. Every part runs even when an earlier one fails, and
-the target fails if any did. On 8 threads the route stage took 92 minutes in
-r15, the other stages about 22 minutes in r11, and the sign-off run 20
-minutes. The route stage leaves a congestion report with an unreadable
-name in the checkout's top folder (runs/r15_trim_guides.rst), which can be
-deleted. An ECO round,
-when timing calls for one, adds about 30 minutes.
+the target fails if any did. On 8 threads the route stage took 148 minutes
+in r17, the other stages about 20 minutes in r16 and r17, and the sign-off run
+22 minutes. The route stage leaves a congestion report with an unreadable
+name in the checkout's top folder, because the router takes the report's
+name from freed memory (runs/r17_trunk_guides_kept.rst). It can be deleted.
+An ECO round, when timing calls for one, adds about 30 minutes.
 
 Each stage writes a checkpoint under `build/STAGE/` and is rebuilt only when
 the content of its inputs changes. `CANDIDATES` (default 1) and `THREADS`
