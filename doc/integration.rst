@@ -59,8 +59,12 @@ Power
 The block's supplies are ``VPWR`` and ``VGND``, which also feed the SRAM
 macros. The formatter's grid joins the block at the west and east ends of its
 met5 straps, and the static IR-drop figures assume exactly those feed points.
-The block uses met5 for its power straps and its clock trunk only, so the
-chip grid may cross it on met5 only where it meets the block's straps.
+The block uses met5 for its power straps and its clock trunk, so the chip
+grid may cross it on met5 only where it meets the block's straps. Two signal
+wires on met5, both between the block's straps, are a listed miss of this
+layout: a 53 um run of ``net14397`` at y 1,276.7 um
+(x 1,824.9 to 1,878.1 um) and a 61 um run of ``net17695`` at y 460.7 um
+(x 554.3 to 615.0 um).
 
 Resets
 ------

@@ -17,8 +17,9 @@ checks passed and none pending. Setup and hold are met in
 both modes at every corner, and the clock tree meets its insertion-delay
 and skew targets. Two of the project's own checks fail: the clock-route
 report finds trunk segments off met4 and met5, and two signal nets end on
-met5, so `make signoff` fails. Both stand in `signoff/pending` with their
-figures and causes. The
+met5, so `make signoff` fails. An ECO that routed the two nets again
+with met5 blocked left 38 router markers (runs/r18_eco_met5_nets.rst).
+Both misses stand in `signoff/pending` with their figures and causes. The
 RTL is frozen at commit `d464ba4` (doc/specification.rst, section RTL
 freeze).
 
@@ -98,7 +99,11 @@ in r17, the other stages about 20 minutes in r16 and r17, and the sign-off run
 22 minutes. The route stage leaves a congestion report with an unreadable
 name in the checkout's top folder, because the router takes the report's
 name from freed memory (runs/r17_trunk_guides_kept.rst). It can be deleted.
-An ECO round, when timing calls for one, adds about 30 minutes.
+An ECO round, when timing calls for one, adds about 30 minutes. On the
+r17 database a new session's router reports five markers at trunk via
+stacks that the route session ended without, and the ECO stage drops any
+round that leaves markers, so an ECO round there would be dropped whatever
+it changed (runs/r18_eco_met5_nets.rst).
 
 Each stage writes a checkpoint under `build/STAGE/` and is rebuilt only when
 the content of its inputs changes. `CANDIDATES` (default 1) and `THREADS`
