@@ -242,4 +242,8 @@ antenna rounds after the trim routed some trunk nets again along other
 paths, and the skew of the final routes was 0.791 ns. Since r17 the trim
 comes after the antenna rounds, and every trunk net keeps its guides
 through each later reroute, so the final routes hold the trim's 0.494 ns.
-The met3 hops remain, and they are the DR10 miss.
+The met3 hops remain, and they are the DR10 miss. Routed alone on an
+otherwise empty block, the trunk still left 376 segments off met4 and met5
+(runs/r19_trunk_alone.rst). Each 12 um gap between met5 straps holds one
+trunk wire, so the fix needs more met5 room in the band, which is a change
+to the power grid of the plan.

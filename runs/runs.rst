@@ -186,6 +186,16 @@ reports after the stage, macros included, and utilization is over the core.
      -
      - 38
      - no signal net on met5, but 38 router markers; not kept
+   * - r19
+     - scratch trunk-only detailed routes on r17's guide checkpoint, met3
+       free or blocked away from trunk pins
+     - detailed route, trunk nets only
+     -
+     -
+     -
+     -
+     - 0
+     - 376 and 479 trunk segments off met4 and met5; not kept
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
@@ -194,8 +204,8 @@ r03_place_c2.rst, r04_place_c1.rst, r05_clock_tree.rst, r06_make_cts.rst,
 r07_first_route.rst, r08_first_signoff.rst, r09_full_pass.rst,
 r10_route_attempts.rst, r11_strip_floorplan.rst, r12_met5_nets.rst,
 r13_leaf_margin.rst, r14_clock_trim.rst, r15_trim_guides.rst,
-r16_trim_after_antennas.rst, r17_trunk_guides_kept.rst and
-r18_eco_met5_nets.rst. The r10 figures are at global
+r16_trim_after_antennas.rst, r17_trunk_guides_kept.rst,
+r18_eco_met5_nets.rst and r19_trunk_alone.rst. The r10 figures are at global
 route, flush rows first.
 
 ``runs/signoff.csv`` holds the main figures of r12, and those of r14 and
