@@ -244,6 +244,8 @@ comes after the antenna rounds, and every trunk net keeps its guides
 through each later reroute, so the final routes hold the trim's 0.494 ns.
 The met3 hops remain, and they are the DR10 miss. Routed alone on an
 otherwise empty block, the trunk still left 376 segments off met4 and met5
-(runs/r19_trunk_alone.rst). Each 12 um gap between met5 straps holds one
-trunk wire, so the fix needs more met5 room in the band, which is a change
-to the power grid of the plan.
+(runs/r19_trunk_alone.rst), and neither obstructions on the lower layers
+nor half the met5 straps removed brought it much below that. The router
+prefers met3 for short east-west joins at the trunk buffers and has no
+layer range for one net, so the fix is to draw the tap and rib wires by
+script, as the spine is.

@@ -187,15 +187,15 @@ reports after the stage, macros included, and utilization is over the core.
      - 38
      - no signal net on met5, but 38 router markers; not kept
    * - r19
-     - scratch trunk-only detailed routes on r17's guide checkpoint, met3
-       free or blocked away from trunk pins
+     - scratch trunk-only detailed routes on r17's guide checkpoint: free,
+       lower layers blocked away from trunk pins, half the met5 straps
      - detailed route, trunk nets only
      -
      -
      -
      -
-     - 0
-     - 376 and 479 trunk segments off met4 and met5; not kept
+     - 0 to 7
+     - 354 to 479 trunk segments off met4 and met5; not kept
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
