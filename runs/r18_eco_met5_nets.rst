@@ -106,9 +106,35 @@ the routed database therefore cannot bring the two nets below met5 without
 router markers, and the ECO stage drops any round that leaves markers.
 
 A new session's router also reports the five trunk markers above on this
-database. Any ECO round that routes in a new session would be dropped for
-them, whatever it changes, until the stage tells markers of its own nets
-from those. That is listed as a weakness of the ECO stage.
+database, so any ECO round that routes in a new session would be dropped
+for them alone.
+
+A forced timing round
+---------------------
+
+To see whether the ECO stage can land any round on this database, a scratch
+copy of ``flow/eco.tcl`` ran its functional round although timing was met.
+Repair at the stage's margins (0.02 ns setup, 0.05 ns hold) added one hold
+buffer and changed four cells in all. The router stopped twice on pin
+access before it ran, and then left 413 markers:
+
+.. code-block:: text
+
+   eco: 4 cells added, resized or moved, 8 nets to route again
+   eco: no access point on u_regs.slot\[4\].field\[3\].active\[7\]$_DFF_PN0_/SCD, rerouting u_regs.shadow_words\[695\]
+   eco: no access point on u_regs.slot\[14\].field\[3\].active\[13\]$_DFF_PN0_/RESET_B, rerouting net13130
+   [INFO DRT-0199]   Number of violations = 413.
+   eco: the func round left 413 router violations and 0 open nets and is dropped
+
+They were 237 shorts, 93 spacing, 76 off-grid and 7 cut markers, most on
+the round's new nets, the two rerouted nets and their neighbours, and they
+did not fall after the fourth of the 12 iterations. We also tried counting
+only markers on the round's nets or near its cells. That rule would have
+passed 47 markers, among them shorts of ``u_regs.slot_word[9]``, a net that
+the router had ripped up and routed again on its own. The rule was
+therefore not kept, and the stage still drops a round with any marker.
+On this database the ECO stage cannot land a round, so timing fixes have to
+go into the route stage. That is listed as a weakness.
 
 Result
 ------

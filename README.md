@@ -100,10 +100,9 @@ in r17, the other stages about 20 minutes in r16 and r17, and the sign-off run
 name in the checkout's top folder, because the router takes the report's
 name from freed memory (runs/r17_trunk_guides_kept.rst). It can be deleted.
 An ECO round, when timing calls for one, adds about 30 minutes. On the
-r17 database a new session's router reports five markers at trunk via
-stacks that the route session ended without, and the ECO stage drops any
-round that leaves markers, so an ECO round there would be dropped whatever
-it changed (runs/r18_eco_met5_nets.rst).
+r17 database no round can land: a forced round of four cells left 413
+router markers in the new session and was dropped, so timing fixes have to
+go into the route stage (runs/r18_eco_met5_nets.rst).
 
 Each stage writes a checkpoint under `build/STAGE/` and is rebuilt only when
 the content of its inputs changes. `CANDIDATES` (default 1) and `THREADS`
