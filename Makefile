@@ -122,8 +122,11 @@ $(SCAN): $(BUILD)/scan/inputs.sha
 $(CTS): $(BUILD)/cts/inputs.sha
 	$(OPENROAD) -log $(BUILD)/cts/cts.log flow/cts.tcl
 
+# The router writes one congestion report under a name read from freed
+# memory, whatever name it is given, so the stage runs in its own build
+# folder to keep that file out of the checkout.
 $(ROUTE): $(BUILD)/route/inputs.sha
-	$(OPENROAD) -log $(BUILD)/route/route.log flow/route.tcl
+	cd $(BUILD_DIR)/route && $(OPENROAD) -log route.log $(CURDIR)/flow/route.tcl
 
 # One session a mode: the functional mode, then the shift mode's hold. A
 # session that changes nothing copies its input, with the input's date.

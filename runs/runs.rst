@@ -196,6 +196,15 @@ reports after the stage, macros included, and utilization is over the core.
      -
      - 0 to 7
      - 354 to 479 trunk segments off met4 and met5; not kept
+   * - r20
+     - r17's route stage run again from its build folder
+     - route
+     - 0
+     - 0
+     - +0.027 (fast)
+     - 0
+     - 0
+     - database the same as r17's; stray reports in build/route
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
@@ -205,7 +214,8 @@ r07_first_route.rst, r08_first_signoff.rst, r09_full_pass.rst,
 r10_route_attempts.rst, r11_strip_floorplan.rst, r12_met5_nets.rst,
 r13_leaf_margin.rst, r14_clock_trim.rst, r15_trim_guides.rst,
 r16_trim_after_antennas.rst, r17_trunk_guides_kept.rst,
-r18_eco_met5_nets.rst and r19_trunk_alone.rst. The r10 figures are at global
+r18_eco_met5_nets.rst, r19_trunk_alone.rst and r20_route_repeat.rst. The
+r10 figures are at global
 route, flush rows first.
 
 ``runs/signoff.csv`` holds the main figures of r12, and those of r14 and

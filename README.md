@@ -96,9 +96,9 @@ rtl_checks`) and `signoff run signoff/nagoya_bps.toml` into
 `build/signoff/full`. Every part runs even when an earlier one fails, and
 the target fails if any did. On 8 threads the route stage took 148 minutes
 in r17, the other stages about 20 minutes in r16 and r17, and the sign-off run
-22 minutes. The route stage leaves a congestion report with an unreadable
-name in the checkout's top folder, because the router takes the report's
-name from freed memory (runs/r17_trunk_guides_kept.rst). It can be deleted.
+22 minutes. The router writes congestion reports under names that it reads
+from freed memory, so the route stage runs inside `build/route`, where
+those files stay (runs/r20_route_repeat.rst).
 An ECO round, when timing calls for one, adds about 30 minutes. On the
 r17 database no round can land: a forced round of four cells left 413
 router markers in the new session and was dropped, so timing fixes have to
