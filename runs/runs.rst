@@ -215,8 +215,7 @@ r10_route_attempts.rst, r11_strip_floorplan.rst, r12_met5_nets.rst,
 r13_leaf_margin.rst, r14_clock_trim.rst, r15_trim_guides.rst,
 r16_trim_after_antennas.rst, r17_trunk_guides_kept.rst,
 r18_eco_met5_nets.rst, r19_trunk_alone.rst and r20_route_repeat.rst. The
-r10 figures are at global
-route, flush rows first.
+r10 figures are at global route, flush rows first.
 
 ``runs/signoff.csv`` holds the main figures of r12, and those of r14 and
 r15 lie within 2% of them (sign-off ``record`` passed). It is written by
