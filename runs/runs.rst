@@ -205,6 +205,27 @@ reports after the stage, macros included, and utilization is over the core.
      - 0
      - 0
      - database the same as r17's; stray reports in build/route
+   * - r21
+     - met5 closed to signal nets by blockages during detailed routing
+     - GDS, views, full sign-off
+     - 0 (+0.432)
+     - 0
+     - +0.025 (fast)
+     - 0
+     - 0
+     - SIGNOFF FAIL, electrical: 12 pins of one rerouted net over the
+       transition limit; no signal net on met5; 597 trunk segments off
+       met4 and met5; not kept
+   * - r22
+     - r21 with every net's guides kept through the trim and antenna rounds
+     - route, ECO stopped
+     - 0
+     - 0
+     - -0.119 (fast)
+     - 0
+     - 0
+     - a rib with new diodes left the met5 windows: skew 0.914 ns after the
+       second trim; no sign-off; not kept
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
@@ -214,7 +235,8 @@ r07_first_route.rst, r08_first_signoff.rst, r09_full_pass.rst,
 r10_route_attempts.rst, r11_strip_floorplan.rst, r12_met5_nets.rst,
 r13_leaf_margin.rst, r14_clock_trim.rst, r15_trim_guides.rst,
 r16_trim_after_antennas.rst, r17_trunk_guides_kept.rst,
-r18_eco_met5_nets.rst, r19_trunk_alone.rst and r20_route_repeat.rst. The
+r18_eco_met5_nets.rst, r19_trunk_alone.rst, r20_route_repeat.rst,
+r21_met5_closed.rst and r22_guides_kept.rst. The
 r10 figures are at global route, flush rows first.
 
 ``runs/signoff.csv`` holds the main figures of r12, and those of r14 and

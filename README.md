@@ -19,6 +19,11 @@ and skew targets. Two of the project's own checks fail: the clock-route
 report finds trunk segments off met4 and met5, and two signal nets end on
 met5, so `make signoff` fails. An ECO that routed the two nets again
 with met5 blocked left 38 router markers (runs/r18_eco_met5_nets.rst).
+Closing met5 to signal nets for the whole route stage took them off met5
+(r21), but a rerouted net then missed the transition limit, and keeping
+every net's guides through the later rounds sent one rib off its met5
+windows (r22), so neither run was kept (runs/r21_met5_closed.rst,
+runs/r22_guides_kept.rst).
 Both misses stand in `signoff/pending` with their figures and causes. The
 RTL is frozen at commit `d464ba4` (doc/specification.rst, section RTL
 freeze).
@@ -102,7 +107,10 @@ those files stay (runs/r20_route_repeat.rst).
 An ECO round, when timing calls for one, adds about 30 minutes. On the
 r17 database no round can land: a forced round of four cells left 413
 router markers in the new session and was dropped, so timing fixes have to
-go into the route stage (runs/r18_eco_met5_nets.rst).
+go into the route stage (runs/r18_eco_met5_nets.rst). The ECO stage does
+not repair transition either, so a net that the route stage's last rounds
+route again can reach sign-off over the transition limit, as one did in r21
+(runs/r21_met5_closed.rst).
 
 Each stage writes a checkpoint under `build/STAGE/` and is rebuilt only when
 the content of its inputs changes. `CANDIDATES` (default 1) and `THREADS`
