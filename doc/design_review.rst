@@ -181,7 +181,8 @@ not through the planes. The exact-pair check turns itself on again at 2 or
 3 candidates.
 
 The table below gives each finding's test or run on the routed block of
-r17 (runs/r17_trunk_guides_kept.rst), unless another run is named.
+r23 (runs/r23_met5_closed_guides_kept.rst), unless another run is named.
+The placement and RTL of r23 are r17's (runs/r17_trunk_guides_kept.rst).
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +202,7 @@ r17 (runs/r17_trunk_guides_kept.rst), unless another run is named.
      - pass: seven macros, 60 um apart, 46.0% starting utilization
      - ``make check_floorplan``
    * - DR8
-     - pass: insertion delay 3.395 ns and skew 0.494 ns over 10,431 sinks
+     - pass: insertion delay 3.401 ns and skew 0.505 ns over 10,431 sinks
        at the slow corner with aging and extracted parasitics; at most six
        stages. Placement parasitics gave 3.019 ns and 0.519 ns in r06.
      - ``make clock_latency_routed``
@@ -209,7 +210,7 @@ r17 (runs/r17_trunk_guides_kept.rst), unless another run is named.
      - no t9 or t10 path at one candidate; setup met at placement (+0.79 ns)
      - r04
    * - DR10
-     - **miss**: 546 of 4,962 trunk segments off met4 and met5,
+     - **miss**: 455 of 4,873 trunk segments off met4 and met5,
        mostly short east-west hops on met3 in the tap and rib nets; the
        spine is one met5 wire of 2,126 um; the router's check is clean
      - ``make clock_routes``, sign-off ``routing``
@@ -241,7 +242,8 @@ clock buffers once more on extracted wires (r14 to r17). In r15 the
 antenna rounds after the trim routed some trunk nets again along other
 paths, and the skew of the final routes was 0.791 ns. Since r17 the trim
 comes after the antenna rounds, and every trunk net keeps its guides
-through each later reroute, so the final routes hold the trim's 0.494 ns.
+through each later reroute, so the final routes hold the trim's skew
+(0.494 ns in r17). Since r23 every other net keeps its guides too.
 The met3 hops remain, and they are the DR10 miss. Routed alone on an
 otherwise empty block, the trunk still left 376 segments off met4 and met5
 (runs/r19_trunk_alone.rst), and neither obstructions on the lower layers

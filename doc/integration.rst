@@ -47,8 +47,8 @@ field selects the instance (0 for the first on the chain).
 ``core_clk`` enters at the southwest corner, next to the formatter's clock
 generator, and its tree inside the block is balanced to an insertion delay of
 at most 3.5 ns, so that the neighbours can be balanced against it. The
-routed tree of this revision has an insertion delay of 3.395 ns and a skew
-of 0.494 ns (runs/r17_trunk_guides_kept.rst), and the timing model in the
+routed tree of this revision has an insertion delay of 3.401 ns and a skew
+of 0.505 ns (runs/r23_met5_closed_guides_kept.rst), and the timing model in the
 views carries the routed latency.
 ``ring_clk`` is asynchronous to ``core_clk`` and may be stopped while the
 ring is idle.
@@ -60,11 +60,8 @@ The block's supplies are ``VPWR`` and ``VGND``, which also feed the SRAM
 macros. The formatter's grid joins the block at the west and east ends of its
 met5 straps, and the static IR-drop figures assume exactly those feed points.
 The block uses met5 for its power straps and its clock trunk, so the chip
-grid may cross it on met5 only where it meets the block's straps. Two signal
-wires on met5, both between the block's straps, are a listed miss of this
-layout: a 53 um run of ``net14397`` at y 1,276.7 um
-(x 1,824.9 to 1,878.1 um) and a 61 um run of ``net17695`` at y 460.7 um
-(x 554.3 to 615.0 um).
+grid may cross it on met5 only where it meets the block's straps. No signal
+net of the block uses met5.
 
 Resets
 ------

@@ -192,11 +192,15 @@ write_db $out/${top}_global.odb
 elapsed "trunk route"
 
 # Detailed route
-# The detailed router takes one layer range for all nets, so it gets met5
-# and follows the guides, which keep signal nets below it.
+# The detailed router takes one layer range for all nets, so it gets met5,
+# and met5 is closed to signal nets by blockages around the trunk's guides
+# (flow/trunk_route.tcl). The blockages are made once and stay for every
+# later round of this session, in which the trunk nets keep their guides.
 set route_options [list -output_drc $out/drc.rpt -verbose 1]
 set_routing_layers -signal met1-met5 -clock met4-met5
 file delete $out/drc.rpt
+set met5_blockages [close_met5 $trunk_rules]
+puts "route: met5 closed to signal nets by [llength $met5_blockages] blockages"
 detailed_route {*}$route_options
 write_db $out/${top}_detailed.odb
 elapsed "detailed route"
@@ -228,8 +232,8 @@ proc route_checked {} {
 # Each repair after detailed routing costs another detailed route. The
 # global grid must reach met5 here, where the trunk wires lie (the router
 # aborts on wires above it), and overflow is allowed, which the detailed
-# router then clears. A trunk net that gets no diode keeps its guides, so
-# that the trim below holds (see the clock trim).
+# router then clears. Every net keeps its guides, so that the trim below
+# holds (see the clock trim), and a new diode is joined to them by a stack.
 #
 # In an antenna round the router can run a net that has just got a diode
 # over met5 (three nets in r11), following a met5 guide from the round's
@@ -241,11 +245,11 @@ proc antenna_rounds {limit} {
     global signal_layers route_options trunk_rules
     set rounds 0
     while {[check_antennas] && $rounds < $limit} {
-        set kept [save_trunk_guides [dict keys $trunk_rules]]
+        set kept [save_guides [routed_nets]]
         set_routing_layers -signal $signal_layers -clock met4-met5
         repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 1 -ratio_margin 30 -allow_congestion
-        lassign [restore_trunk_guides $kept] rerouted moved
-        puts "route: antenna round, $rerouted trunk nets with new diodes, $moved trunk pins moved, [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
+        lassign [restore_guides $kept] diodes moved
+        puts "route: antenna round, $diodes nets with new diodes, $moved pins moved, [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
         set_routing_layers -signal met1-met5 -clock met4-met5
         route_checked
         incr rounds
@@ -282,10 +286,17 @@ elapsed "antenna rounds after detailed route: $rounds"
 # rounds. The trunk nets keep their guides, because with new ones they were
 # routed again along other paths and one tap net fell from 0.34 pF to
 # 0.11 pF, which left its sinks 0.24 ns early (r14).
-# The trim comes after the antenna rounds, which reroute the trunk nets
-# that get diodes (one tap net fell from 0.35 pF to 0.11 pF after the trim
-# in r15), and a second round trims what the first one's routes and
-# antenna rounds changed.
+# Signal nets keep their guides as well, since the trim sized their
+# drivers for the wires that it measured. In r21 a net whose cells had not
+# changed came out of the first trim round 1.4 mm long around a macro,
+# where it had been 0.8 mm, and its driver ended 0.21 ns over the
+# transition limit at the largest size. A net with a new diode keeps its
+# guides too, since in r22 a rib that took new guides with its diodes left
+# the met5 windows and came out 0.4 ns late.
+# The trim comes after the antenna rounds, which reroute the nets that get
+# diodes (one tap net fell from 0.35 pF to 0.11 pF after the trim in r15),
+# and a second round trims what the first one's routes and antenna rounds
+# changed.
 set block [ord::get_db_block]
 for {set round 1} {$round <= 2} {incr round} {
     write_db $out/$top.odb
@@ -300,7 +311,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
 
     set firm {}
-    set kept [save_trunk_guides [dict keys $trunk_rules]]
+    set kept [save_guides [routed_nets]]
     set_routing_layers -signal $signal_layers -clock met4-met5
     global_route -start_incremental
     foreach {name master} $resized {
@@ -317,14 +328,15 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     check_placement -verbose
     global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_trim.rpt
-    lassign [restore_trunk_guides $kept] new_pins moved
-    puts "route: trim round $round, [expr {[llength $resized] / 2}] cells resized, $moved trunk pins moved, [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
+    lassign [restore_guides $kept] new_pins moved
+    puts "route: trim round $round, [expr {[llength $resized] / 2}] cells resized, $moved pins moved, [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
     set_routing_layers -signal met1-met5 -clock met4-met5
     route_checked
     set rounds [antenna_rounds 2]
     elapsed "trim round $round, antenna rounds after it: $rounds"
 }
 
+open_met5 $met5_blockages
 check_antennas -report_file $out/antenna.rpt
 
 set markers 0

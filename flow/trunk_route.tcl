@@ -1,13 +1,9 @@
 # Trunk routing helpers, shared by the route and ECO stages
 
-# Centres of the met5 gaps between supply straps that are wide enough for
-# a trunk wire and its spacing on both sides
-proc met5_gap_centres {} {
+# Horizontal met5 supply straps, as sorted {bottom top} spans
+proc met5_straps {} {
     set block [ord::get_db_block]
     set met5 [[ord::get_db_tech] findLayer met5]
-    set ndr [$block findNonDefaultRule clock_trunk]
-    set rule [$ndr getLayerRule $met5]
-    set needed [expr {[$rule getWidth] + 2 * [$rule getSpacing]}]
     set straps {}
     foreach supply {VPWR VGND} {
         foreach swire [[$block findNet $supply] getSWires] {
@@ -18,7 +14,18 @@ proc met5_gap_centres {} {
             }
         }
     }
-    set straps [lsort -integer -index 0 [dict keys $straps]]
+    return [lsort -integer -index 0 [dict keys $straps]]
+}
+
+# Centres of the met5 gaps between supply straps that are wide enough for
+# a trunk wire and its spacing on both sides
+proc met5_gap_centres {} {
+    set block [ord::get_db_block]
+    set met5 [[ord::get_db_tech] findLayer met5]
+    set ndr [$block findNonDefaultRule clock_trunk]
+    set rule [$ndr getLayerRule $met5]
+    set needed [expr {[$rule getWidth] + 2 * [$rule getSpacing]}]
+    set straps [met5_straps]
     set centres {}
     foreach lower [lrange $straps 0 end-1] upper [lrange $straps 1 end] {
         set bottom [lindex $lower 1]
@@ -232,16 +239,17 @@ proc stack_lines {xl yl xh yh} {
     lmap layer {met1 met2 met3 met4 met5} {list $left $bottom $right $top $layer}
 }
 
-# Trunk guides kept over a reroute
-# A trunk net keeps the guides that it had before an incremental global
+# Guides kept over a reroute
+# A net keeps the guides that it had before an incremental global
 # route, so the detailed router keeps the corridors whose loads the trim
 # measured. The global router can give a net whose cells did not change new
 # guides that the detailed router cannot join (DRT-0218 on clock_spine in
-# r16), so every trunk net is put back, not only those on changed cells. A
-# net with new pins (a diode) keeps its new guides. Where legalization moved
-# a pin, a stack over the global cells between its old and new place joins
-# it to the kept guides.
-proc save_trunk_guides {nets} {
+# r16), so every net is put back, not only those on changed cells. Where
+# legalization moved a pin, a stack over the global cells between its old
+# and new place joins it to the kept guides, and a new pin (a diode) is
+# joined by a stack to the nearest old pin. Nets whose guides and pins did
+# not change are left alone.
+proc save_guides {nets} {
     set saved {}
     foreach net $nets {
         dict set saved $net [list [pin_centres $net] [guide_lines $net]]
@@ -249,23 +257,42 @@ proc save_trunk_guides {nets} {
     return $saved
 }
 
-proc restore_trunk_guides {saved} {
+proc restore_guides {saved} {
     set new_pins 0
     set moved 0
     dict for {net entry} $saved {
         lassign $entry before lines
-        set now [pin_centres $net]
-        if {[lsort [dict keys $now]] ne [lsort [dict keys $before]]} {
-            incr new_pins
-            continue
-        }
-        dict for {name centre} $now {
-            lassign [dict get $before $name] x0 y0
+        set shifted 0
+        set added 0
+        dict for {name centre} [pin_centres $net] {
             lassign $centre x1 y1
-            if {$x0 != $x1 || $y0 != $y1} {
-                lappend lines {*}[stack_lines [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
-                incr moved
+            if {[dict exists $before $name]} {
+                lassign [dict get $before $name] x0 y0
+                if {$x0 == $x1 && $y0 == $y1} {
+                    continue
+                }
+                incr shifted
+            } else {
+                set nearest {}
+                dict for {other place} $before {
+                    lassign $place x0 y0
+                    set distance [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+                    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                        set nearest [list $distance $x0 $y0]
+                    }
+                }
+                if {$nearest eq ""} {
+                    continue
+                }
+                lassign $nearest - x0 y0
+                incr added
             }
+            lappend lines {*}[stack_lines [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+        }
+        incr new_pins [expr {$added > 0}]
+        incr moved $shifted
+        if {!$shifted && !$added && [guide_lines $net] eq $lines} {
+            continue
         }
         replace_guides $net $lines
     }
@@ -282,4 +309,78 @@ proc pin_box_guides {net} {
         lappend ys [lindex $centre 1]
     }
     stack_lines [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+
+# Met5 closed to signal nets
+# The detailed router takes one layer range for every net, and where met3
+# and met4 are full it lays a signal net on met5 (two nets in r17, whatever
+# the reroute passes below did). Every met5 gap between supply straps is
+# therefore blocked while the router runs, except over the trunk nets' own
+# met5 guides, widened by two global cells at each end for the rule's
+# spacing at a wire end. The blockages are taken off before the database
+# is written for the next stage.
+proc close_met5 {trunk} {
+    set block [ord::get_db_block]
+    set met5 [[ord::get_db_tech] findLayer met5]
+    set die [$block getDieArea]
+    set reach [expr {2 * [lindex [gcell_edges x] 1] - 2 * [lindex [gcell_edges x] 0]}]
+
+    set straps [met5_straps]
+    set edges [list [list [$die yMin] [$die yMin]] {*}$straps [list [$die yMax] [$die yMax]]]
+    set gaps {}
+    foreach lower [lrange $edges 0 end-1] upper [lrange $edges 1 end] {
+        if {[lindex $upper 0] > [lindex $lower 1]} {
+            lappend gaps [list [lindex $lower 1] [lindex $upper 0]]
+        }
+    }
+
+    set open {}
+    foreach net [dict keys $trunk] {
+        foreach guide [$net getGuides] {
+            if {[$guide getLayer] ne $met5} {
+                continue
+            }
+            set box [$guide getBox]
+            foreach gap $gaps {
+                lassign $gap bottom top
+                if {$top > [$box yMin] && $bottom < [$box yMax]} {
+                    dict lappend open $gap [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+                }
+            }
+        }
+    }
+
+    set blockages {}
+    foreach gap $gaps {
+        lassign $gap bottom top
+        set at [$die xMin]
+        set spans [expr {[dict exists $open $gap] ? [lsort -integer -index 0 [dict get $open $gap]] : {}}]
+        foreach span $spans {
+            lassign $span left right
+            if {$left > $at} {
+                lappend blockages [odb::dbObstruction_create $block $met5 $at $bottom $left $top]
+            }
+            set at [expr {max($at, $right)}]
+        }
+        if {$at < [$die xMax]} {
+            lappend blockages [odb::dbObstruction_create $block $met5 $at $bottom [$die xMax] $top]
+        }
+    }
+    return $blockages
+}
+
+proc open_met5 {blockages} {
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+}
+
+# Nets that the detailed router wires
+proc routed_nets {} {
+    lmap net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set net
+    }
 }

@@ -61,5 +61,5 @@ the blockages leave.
 
 The make run was stopped in the ECO stage, which had started a hold round
 (23 cells, 46 nets) for the -0.119 ns. No sign-off ran on r22. r22 is not
-kept, and the flow goes back to r17's route stage, so r17 stands for this
-commit. The met5 blockages and the wider guide keeping are not in the flow.
+kept, and the flow went back to r17's route stage until r23
+(runs/r23_met5_closed_guides_kept.rst) took this fix.

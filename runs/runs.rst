@@ -226,6 +226,18 @@ reports after the stage, macros included, and utilization is over the core.
      - 0
      - a rib with new diodes left the met5 windows: skew 0.914 ns after the
        second trim; no sign-off; not kept
+   * - r23
+     - r21 with every net's guides kept through the trim and antenna
+       rounds, new diodes joined by stacks
+     - GDS, views, full sign-off
+     - 0 (+0.337)
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks and lock; own checks: clock routes fail (455 trunk
+       segments off met4 and met5), signal layers pass; insertion 3.40 ns,
+       skew 0.51 ns
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
@@ -236,7 +248,8 @@ r10_route_attempts.rst, r11_strip_floorplan.rst, r12_met5_nets.rst,
 r13_leaf_margin.rst, r14_clock_trim.rst, r15_trim_guides.rst,
 r16_trim_after_antennas.rst, r17_trunk_guides_kept.rst,
 r18_eco_met5_nets.rst, r19_trunk_alone.rst, r20_route_repeat.rst,
-r21_met5_closed.rst and r22_guides_kept.rst. The
+r21_met5_closed.rst, r22_guides_kept.rst and
+r23_met5_closed_guides_kept.rst. The
 r10 figures are at global route, flush rows first.
 
 ``runs/signoff.csv`` holds the main figures of r12, and those of r14 and

@@ -8,35 +8,33 @@ line deep to the formatter's DRAM writer. It is one flat block, `nagoya_bps`,
 in sky130hd with seven sky130 SRAM macros, at 75 MHz under the long-life
 grade (ss, 1.60 V, 100 C, 6% aging on cell delays).
 
-![Final layout, met2 to met5](runs/r17_final.png)
+![Final layout, met2 to met5](runs/r23_final.png)
 
 **Status: not signed off.** The block has been taken through every stage to
 GDS and hand-off views by `make`, and the full sign-off has run on it
-(runs/r17_trunk_guides_kept.rst). That run gave SIGNOFF PASS, with 30
-checks passed and none pending. Setup and hold are met in
-both modes at every corner, and the clock tree meets its insertion-delay
-and skew targets. Two of the project's own checks fail: the clock-route
-report finds trunk segments off met4 and met5, and two signal nets end on
-met5, so `make signoff` fails. An ECO that routed the two nets again
-with met5 blocked left 38 router markers (runs/r18_eco_met5_nets.rst).
-Closing met5 to signal nets for the whole route stage took them off met5
-(r21), but a rerouted net then missed the transition limit, and keeping
-every net's guides through the later rounds sent one rib off its met5
-windows (r22), so neither run was kept (runs/r21_met5_closed.rst,
-runs/r22_guides_kept.rst).
-Both misses stand in `signoff/pending` with their figures and causes. The
+(runs/r23_met5_closed_guides_kept.rst). That run gave SIGNOFF PASS, with 29 checks passed and
+none pending, and the lock check passed in a run of its own from this
+checkout.
+Setup and hold are met in both modes at every corner, and the clock tree
+meets its insertion-delay and skew targets. No signal net uses met5, since
+the route stage closes met5 to signal nets and every net keeps its guides
+through the antenna and trim rounds. One of the project's own checks fails:
+the clock-route report finds trunk segments off met4 and met5, so
+`make signoff` fails. That miss stands in `signoff/pending` with its figure
+and cause. The
 RTL is frozen at commit `d464ba4` (doc/specification.rst, section RTL
 freeze).
 
 ## Targets and results
 
-Figures are from r17, built by `make signoff` with the flow of this commit,
-at the slow corner with aging and extracted parasitics unless stated.
+Figures are from r23, built with the flow of this commit (its route-stage
+scripts differed in comments and one equivalent helper), at the slow corner with aging and
+extracted parasitics unless stated. Placement and RTL are r17's.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| core_clk | 75 MHz (13.333 ns) | setup +0.368 ns in both modes (SRAM paths are estimates, typical-only views) | sign-off `slack` |
-| Hold | 0.05 ns uncertainty | +0.027 ns, worst over the three corners | sign-off `slack` |
+| core_clk | 75 MHz (13.333 ns) | setup +0.337 ns in both modes (SRAM paths are estimates, typical-only views) | sign-off `slack` |
+| Hold | 0.05 ns uncertainty | +0.014 ns, worst over the three corners | sign-off `slack` |
 | Transition, load | 0.75 ns, Liberty limits | met on every pin at every corner | sign-off `electrical` |
 | Clock transition | 0.5 ns, 150 ps at the typical corner | met on all 10,508 clock pins | sign-off `clocks` |
 | Throughput | at least 1.98 pixels per cycle | 2.000 (bench workload run) | sign-off `goals` |
@@ -44,10 +42,10 @@ at the slow corner with aging and extracted parasitics unless stated.
 | Size | about 35,000 cells, at most 70,000 | 30,640 cells, buffers and ties aside | sign-off `size` |
 | Starting utilization | 46% | 46.00% | `make check_floorplan` |
 | Outline | 1.5:1 rectangle | 2833.6 x 1890.4 um die (1.499) | r04 |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.395 ns, skew 0.494 ns; at most six stages | `make clock_latency_routed` |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.401 ns, skew 0.505 ns; at most six stages | `make clock_latency_routed` |
 | Static IR drop | 2.5% per rail | 0.36% (6.46 mV) on VPWR, 0.35% on VGND, fed at the met5 strap ends | sign-off `ir` |
-| Signal layers | met1 to met4 | **miss**: 2 of 44,144 signal nets with wires on met5 | `make signal_layers` |
-| Clock trunk | met4 and met5, twice minimum width | **miss**: 546 of 4,962 trunk segments off met4 and met5 | `make clock_routes` |
+| Signal layers | met1 to met4 | met: 0 of 44,144 signal nets above met4 | `make signal_layers` |
+| Clock trunk | met4 and met5, twice minimum width | **miss**: 455 of 4,873 trunk segments off met4 and met5 | `make clock_routes` |
 | Routing, DRC, LVS, antenna | clean | 0 router violations; DRC and LVS clean (SRAMs as black boxes, density not checked); antenna clean | sign-off |
 | Reset check | no unknown control output after reset | 0 unknown in 1,919 core cycles | `make fourstate_check` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants` |
@@ -99,8 +97,8 @@ placed database. It takes about 15 minutes.
 then runs the project's own checks (`make layout_checks check_grade
 rtl_checks`) and `signoff run signoff/nagoya_bps.toml` into
 `build/signoff/full`. Every part runs even when an earlier one fails, and
-the target fails if any did. On 8 threads the route stage took 148 minutes
-in r17, the other stages about 20 minutes in r16 and r17, and the sign-off run
+the target fails if any did. On 8 threads the route stage took 89 minutes
+in r23 (148 in r17), the other stages about 20 minutes in r16 and r17, and the sign-off run
 22 minutes. The router writes congestion reports under names that it reads
 from freed memory, so the route stage runs inside `build/route`, where
 those files stay (runs/r20_route_repeat.rst).
