@@ -310,7 +310,8 @@ answered ``ERROR``.
      - 0
      - Shadow slot table, slot ``s`` (0 to 15). Field ``f``: 0 ``DURATION``,
        1 ``W_ONON``, 2 ``W_ONLEAK``, 3 ``W_LEAKON``, 4 ``W_LEAKLEAK``.
-       Fields 5 to 7 are not registers.
+       Fields 5 to 7 are not registers. The weight fields are stored only
+       where ``CANDIDATES`` is above 1 (below).
    * - ``0x0300 + 8s + f``
      - ``ACTIVE[s].f``
      - R
@@ -337,6 +338,14 @@ is the light when both DMDs are on for the slot, ``W_ONLEAK`` when the
 premodulator is on and the primary off (leak), ``W_LEAKON`` the reverse, and
 ``W_LEAKLEAK`` both off. ``DURATION``, ``LOAD*``, ``RESET*`` and
 ``FRAME_PERIOD`` share one tick unit, chosen by the host.
+
+With ``CANDIDATES`` = 1 no pair is scored, so the block stores no weights.
+A write to a weight field of ``SHADOW`` is answered as a write to
+``DURATION`` would be (``OK``, or ``BUSY`` while ``COMMITTED``) and has no
+effect, and a read of a weight field of ``SHADOW`` or ``ACTIVE`` returns
+``0x0000`` with ``OK``. Host software written for any setting therefore runs
+unchanged, and a read-back of the weights tells it which kind of block it
+has (a weight written as non-zero reads back as zero).
 
 Which access is allowed when
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

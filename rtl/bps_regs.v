@@ -4,7 +4,9 @@
 // run request that checks the committed shadow. A shadow committed in run is
 // checked at the next frame start and copied to the active table at the edge
 // that registers the frame's first pair at t8.
-module bps_regs (
+module bps_regs #(
+    parameter CANDIDATES = 2
+) (
     input  wire          clk,
     input  wire          reset_n,
     input  wire          test_mode,
@@ -274,7 +276,11 @@ module bps_regs (
     // Shadow and active slot tables
     // Words are laid out by address, {slot, field}, and the three unused
     // fields of a slot read as zero. The active table loads every word from
-    // the shadow at once, so its gates share one enable.
+    // the shadow at once, so its gates share one enable. With one candidate
+    // no pair is scored, so only the durations are stored, and the weight
+    // fields take writes without effect and read as zero.
+    localparam FIELDS = (CANDIDATES > 1) ? 5 : 1;
+
     wire          shadow_write = write_strobe & shadow_page & field_valid & ~committed;
     wire [2047:0] shadow_words;
     wire [2047:0] active_words;
@@ -284,7 +290,7 @@ module bps_regs (
     genvar f;
     generate
         for (s = 0; s < 16; s = s + 1) begin : slot
-            for (f = 0; f < 5; f = f + 1) begin : field
+            for (f = 0; f < FIELDS; f = f + 1) begin : field
                 wire       shadow_clk;
                 wire       active_clk;
                 reg [15:0] shadow;
@@ -322,8 +328,8 @@ module bps_regs (
                 assign active_words[128*s + 16*f +: 16] = active;
             end
 
-            assign shadow_words[128*s + 80 +: 48] = 48'd0;
-            assign active_words[128*s + 80 +: 48] = 48'd0;
+            assign shadow_words[128*s + 16*FIELDS +: 128 - 16*FIELDS] = {128 - 16*FIELDS{1'b0}};
+            assign active_words[128*s + 16*FIELDS +: 128 - 16*FIELDS] = {128 - 16*FIELDS{1'b0}};
             assign durations[16*s +: 16] = shadow_words[128*s +: 16];
             assign weights[64*s +: 64] = active_words[128*s + 16 +: 64];
         end

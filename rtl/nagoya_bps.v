@@ -135,7 +135,9 @@ module nagoya_bps #(
     wire          flight_empty;
     wire          backend_empty;
 
-    bps_regs u_regs (
+    bps_regs #(
+        .CANDIDATES (CANDIDATES)
+    ) u_regs (
         .clk           (core_clk),
         .reset_n       (core_reset_n),
         .test_mode     (test_mode),

@@ -95,3 +95,10 @@ top_layer = "met5"
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 1.98
+
+# outline at RTL freeze: the frozen netlist's cells and macros (2.057 mm2)
+# at 46% starting utilization give 4.47 mm2 of core; the die adds only a
+# narrow margin to it
+[[goal]]
+figure = "die_area_um2"
+max = 4600000
