@@ -109,7 +109,7 @@ counts below are from the flow's own synthesis (runs/r02_sizing.rst).
      - Flat netlist cells
      - SRAM macros
    * - 1
-     - 31,748
+     - 27,530 (31,748 with the weights stored)
      - 7
    * - 2
      - 46,358
@@ -119,29 +119,31 @@ counts below are from the flow's own synthesis (runs/r02_sizing.rst).
      - 9
 
 ``CANDIDATES`` is therefore 1. Each lane reads the rounded estimate ``r`` and
-no candidate needs a score, so the lanes carry no scorers. The slot table's
-weights are still written, checked, committed and read back as the interface
-document gives, but with one candidate they do not change the code pair.
-The units came out larger than planned, mainly the lanes' 32 breakpoint
-comparators (about 6,600 cells per lane in the hierarchical count), the table
-read-back multiplexers of the registers (about 3,100 cells) and the
-transposer (7,800 cells against 6,600).
+no candidate needs a score, so the lanes carry no scorers and the slot
+table stores no weights. Its weight fields take writes without effect and
+read as zero (interface document, Register map). Storing them anyway would
+have cost 2,048 flip-flops and their read-back multiplexers, 4,740 cells of
+the flat netlist, with no effect on any output but read-back. Without them
+the flat netlist has 27,530 cells (runs/r27_outline.rst), and 1 is still the
+setting nearest 35,000. The units came out larger than planned, mainly the
+lanes' 32 breakpoint comparators (about 6,600 cells per lane in the
+hierarchical count) and the transposer (7,800 cells against 6,600).
 
-.. list-table:: Cells by unit at ``CANDIDATES`` = 1 (hierarchical count)
+.. list-table:: Cells by unit at ``CANDIDATES`` = 1 (hierarchical count, r27)
    :header-rows: 1
 
    * - Unit
      - Cells
    * - Solver lanes (two)
-     - 19,264
+     - 19,242
    * - Registers, tables and checker
-     - 10,410
+     - 5,550
    * - Transposer
-     - 7,762
+     - 7,758
    * - Code-pair FIFO
      - 2,253
    * - Output stage
-     - 687
+     - 1,005
    * - Ring node and bridge
      - 612
    * - Plane buffer control
@@ -151,7 +153,7 @@ transposer (7,800 cells against 6,600).
    * - Solver memories
      - 242
    * - Total before flattening
-     - 41,846
+     - 37,278
 
 Flat synthesis shares logic between the units, so the flat netlist is
 smaller than the sum of the units.
@@ -340,6 +342,19 @@ and 0.60 um, met5 3.20 um and 3.20 um) and is routed on met4 and met5 only.
 The targets at the slow corner with aging are an insertion delay of at most
 3.5 ns and a skew of at most 0.6 ns over flip-flops and macro clock pins.
 
+The router does not keep the trunk on met4 and met5. Up to r23 it left 455
+of 4,873 trunk segments on met1 to met3, mostly short hops between a buffer
+pin and the nearest trunk wire, even with the trunk routed alone
+(runs/r19_trunk_alone.rst). The trunk is therefore drawn. Every buffer
+above the leaf level, and every leaf buffer, is placed directly under the
+spine, rib or met5 branch that feeds it, so that its input pin reaches the
+wire by a via stack within the two global routing cells that count as pin
+access. The met4 and met5 wires are written by script from the tree, at the
+rule's width, in the centres of the met5 gaps and on met4 tracks clear of
+the straps. They are held as special wiring while the signal nets are routed
+and repaired, and are made regular wiring with the trunk rule again before
+extraction, so that sign-off times them with their parasitics.
+
 Floorplan
 ---------
 
@@ -353,19 +368,45 @@ beside plane bank 1. Macros are at least 60 um apart. The plane buffers face
 their write ports to the band, where the transposer sits, and their read ports
 to the die edge, where the edge channels run east to the output stage.
 
-The macro rows stand 41.4 um in from the core's north and south edges, and
+The macro rows stand 69.0 um in from the core's north and south edges, and
 the strip of rows between a macro row and the core edge holds the buffers and
 capture flip-flops of the read ports that face outward. A read-data output
 of these macros may drive only 27.56 fF, which is under 180 um of met2 or
 met3 wire at about 0.15 fF/um, so its first buffer must stand beside the
-pin. The strip depth is
-set by two rules. Outside the 10 um macro halo it must hold two whole met5
-straps (2 x 13.6 um + 1.6 um = 28.8 um), so that both supplies reach the
-strip's met4 straps, and it must be a whole number of global routing cells
-(6.9 um), so that the macro edges keep their offsets from the global grid.
-Six cells (41.4 um) give 31.4 um and eleven rows outside the halo. The die
-margin outside the core (81.6 um north and south, 122.4 um east and west)
-carries the edge channels.
+pin. The strip depth is set by two rules. Outside the 10 um macro halo it
+must hold a whole met5 strap of each supply, so that both reach the strip's
+met4 straps. With the straps alternating every 27.2 um (see Power) that
+takes one full pitch and a strap, 54.4 + 1.6 = 56.0 um. It must also be a
+whole number of global routing cells (6.9 um), so that the macro edges keep
+their offsets from the global grid. Ten cells (69.0 um) give 59.0 um and 21
+rows outside the halo.
+
+The die is the core plus a margin that holds only the pins and the met5
+strap ends, so the outline carries the cells and macros at close to the
+46% of the core. The bottom margin is the first whole row at or above
+10 um that puts the south plane buffers' tops 0.8 to 1.5 um above a global
+routing cell boundary, and the sides take 1.5 times it, so that the die
+keeps the core's aspect. The wires that ran along the die edge in the
+earlier 81.6 um and 122.4 um margins now run over the strips. In r23 at
+most 14 nets crossed any cut of the south margin, none the north margin and
+22 the east margin, against about 80 met3 tracks over a strip and the
+east rows of the output stage.
+
+.. list-table:: Outline at the frozen netlist (r27)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells and macros of the synthesized netlist
+     - 1.989 mm2 (0.279 mm2 of cells)
+   * - Core
+     - 2,543.80 x 1,700.00 um (4.324 mm2), 46.0% starting utilization
+   * - Core origin
+     - (28.52, 19.04) um
+   * - Die
+     - 2,600.84 x 1,738.08 um (4.521 mm2), 44.0% of it cells and macros
+   * - Band between the macro rows
+     - 729 um high
 
 .. list-table::
    :header-rows: 1
@@ -390,14 +431,27 @@ synthesized netlist plus macros, over the core area).
 Power
 -----
 
-The grid uses met1 rails, met4 vertical straps and met5 horizontal straps.
-Three met5 tracks (about 12 um clear) are left free along the spine and every
-met5 clock branch, because a 3.2 um trunk with 3.2 um spacing on each side
-needs 9.6 um. The macros' met4 supply pins are joined by met5 straps across
-the rows. The block is fed at the west and east ends of its met5 straps, where
+The grid uses met1 rails, met4 vertical straps (1.6 um, every 13.57 um,
+alternating between the supplies) and met5 horizontal straps (1.6 um, every
+27.2 um, alternating). The macros' met4 supply pins are crossed by the met5
+straps. The block is fed at the west and east ends of its met5 straps, where
 the formatter's grid joins it, and the static IR-drop run is fed there. The
-drop limit is 2.5% of the supply per rail, with 4 mW per 256 x 32 macro and
-6 mW per 512 x 32 macro.
+limit is 2.5% of the supply per rail, with 4 mW per 256 x 32 macro and 6 mW
+per 512 x 32 macro.
+
+That 2.5% is shared with the formatter's grid, because the drops of the two
+levels add. The block takes at most 1.0% and leaves 1.5% to the parent. The
+met5 pitch is derived from that share. With met5 straps every 13.6 um, r23
+measured 0.36% on VPWR and 0.35% on VGND. Most of the drop builds up along
+the met5 straps from the fed ends toward the middle, and each strap carries
+the current of the stripe of core that it serves, so the drop grows about
+in proportion to the strap pitch. Doubling the pitch to 27.2 um gives about
+0.72%, and three times would reach about 1.08%, over the share. The doubled
+pitch leaves 25.6 um between neighbouring straps. A trunk wire of 3.2 um with
+3.2 um spacing needs 9.6 um, so every gap can hold a trunk wire with a
+window of 16 um for its centre, or two wires side by side, along the spine
+and any met5 branch. The strap offset puts one gap on the band's centre
+line for the spine.
 
 Long-life grade
 ---------------

@@ -13,10 +13,10 @@ set_thread_count $threads
 # Floorplan settings
 set utilization 46.0
 set aspect 1.5
-set die_margin 50.0
+set die_margin 10.0
 set macro_spacing 60.0
 set macro_halo 10.0
-set edge_strip 41.4
+set edge_strip 69.0
 set gcell 6.9
 set gcell_window {0.8 1.5}
 set tap_distance 14
@@ -26,7 +26,7 @@ set endcap_cell sky130_fd_sc_hd__decap_3
 # Power grid settings
 set strap_width 1.6
 set met4_pitch 27.14
-set met5_pitch 27.2
+set met5_pitch 54.4
 
 # Placement settings
 set place_density 0.55

@@ -42,7 +42,7 @@ proc gcell_miss {y} {
 
 # The first row from the margin that puts the south planes' tops in the
 # window, then the row count nearest the aspect that does the same for the
-# core's top edge
+# core's top edge. The margin holds only the pins and the met5 strap ends.
 set plane_height [expr {[[[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8] getHeight] / double($dbu)}]
 set best {}
 for {set row [expr {int(ceil($die_margin / $row_height))}]} {$row * $row_height < 2 * $die_margin} {incr row} {
@@ -139,10 +139,12 @@ proc height {inst} {
 # edges. Read port 1 of the plane buffers and map copies faces the die edge,
 # and with the rows flush to the core edge the nearest row for a buffer was
 # 143 to 530 um from those pins, so 148 read-data outputs drove more than
-# their 27.56 fF. Outside the 10 um halo a strip must hold two met5 straps
-# (2 x 13.6 + 1.6 um), so that both supplies reach its met4 straps, and it
-# is a whole number of global routing cells (6.9 um), so that the macro
-# edges keep their offsets from the global grid: 41.4 um, eleven rows.
+# their 27.56 fF. Outside the 10 um halo a strip must hold a whole met5 strap
+# of each supply (one strap pitch plus a strap, 54.4 + 1.6 um), so that both
+# reach its met4 straps, and it is a whole number of global routing cells
+# (6.9 um), so that the macro edges keep their offsets from the global grid:
+# 69.0 um, 21 rows outside the halo. The strips also carry the wires that
+# run along the die edge, since the die margin is only wide enough for pins.
 
 # North row: map copy 1 beside plane bank 0, flush with the east edge
 set x $core_ux

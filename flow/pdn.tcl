@@ -17,8 +17,9 @@ set_voltage_domain -name CORE -power VPWR -ground VGND
 # Clock spine
 # The clock trunk will run on met5 along the band's centre line, at double
 # width and spacing (9.6 um). The met5 straps alternate between the nets
-# every half pitch, leaving 12 um (three met5 tracks) between neighbours, so
-# the strap offset puts one of those gaps on the centre line.
+# every half pitch, leaving 25.6 um between neighbours, room for two trunk
+# wires, and the strap offset puts one of those gaps on the centre line. The
+# pitch comes from the IR-drop budget (specification, Power).
 set south_top [$core yMin]
 set north_bottom [$core yMax]
 foreach inst [sram_instances] {
@@ -32,9 +33,9 @@ foreach inst [sram_instances] {
 }
 set spine [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
 
-# The gap's centre must lie on a met5 track. The trunk rule leaves a window
-# of only 2.4 um for the wire's centre in a 12 um gap, and with the gap
-# centred on the band the nearest tracks missed it by 0.5 um, so the
+# The gap's centre lies on a met5 track. With the 12 um gaps of the first
+# grid the trunk rule left a window of only 2.4 um for the wire's centre,
+# and a gap centred on the band missed the nearest tracks by 0.5 um, so the
 # detailed router put the trunk's horizontal runs on met3.
 set met5_tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer met5]]
 lassign [$met5_tracks getGridPatternY 0] track_origin - track_step
