@@ -93,8 +93,8 @@ $(BUILD)/final/inputs.sha: $(ECO) FORCE
 $(BUILD)/gds/inputs.sha: $(FINAL) FORCE
 	@$(STAMP) $@ flow/gds.py $(FINAL) $(GRADE_VIEWS)
 
-$(BUILD)/views/inputs.sha: $(FINAL) FORCE
-	@$(STAMP) $@ flow/views.tcl flow/common.tcl $(SDC) $(FINAL) $(GRADE_VIEWS)
+$(BUILD)/views/inputs.sha: $(FINAL) $(GDS) FORCE
+	@$(STAMP) $@ flow/views.tcl flow/common.tcl flow/grade.tcl flow/clock_nets.tcl scripts/clock_routes.tcl $(SDC) $(FINAL) $(GDS) $(GRADE_VIEWS)
 
 # Stages
 $(GRADE): $(BUILD)/grade/inputs.sha
@@ -142,8 +142,16 @@ $(GDS): $(BUILD)/gds/inputs.sha
 	$(PYTHON) flow/gds.py | tee $(BUILD)/gds/gds.log
 
 # The views are written in a session of their own, at the slow corner alone.
+# The clock-route report goes with them whatever the trunk rule's verdict,
+# which layout_checks gives, so only a report left unwritten fails here.
 $(VIEWS): $(BUILD)/views/inputs.sha
 	$(OPENROAD) -log $(BUILD)/views/views.log flow/views.tcl
+	cp $(GDS) flow/grade.tcl $(BUILD)/views/
+	CHECK_DB=$(FINAL) CHECK_REPORT=$(BUILD)/views/clock_routes.rpt \
+	    $(OPENROAD) -log $(BUILD)/views/clock_routes.log scripts/clock_routes.tcl || \
+	    grep -q '^clock routes: .* segments, report in' $(BUILD)/views/clock_routes.log
+	git rev-parse HEAD > $(BUILD)/views/commit.txt
+	git status --porcelain --untracked-files=no | sed 's/^/changed: /' >> $(BUILD)/views/commit.txt
 
 # Insertion delay and skew over every register and macro clock pin
 clock_latency: $(CTS)
