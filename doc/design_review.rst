@@ -4,8 +4,9 @@ Nagoya-BPS design review
 The plan was reviewed against the requirements before design work. Each
 finding below was worked through as a concrete case, and the plan was changed
 as the fix column says. A second set of cases (R1 to R5) was raised on the
-plan later and is handled the same way, and R6 and R7 on the floorplan change
-that followed the first full pass. The test or run named in the last
+plan later and is handled the same way, R6 and R7 on the floorplan change
+that followed the first full pass, and R8 to R15 on the routed block of r23
+before closure. The test or run named in the last
 column covers the finding. Bench runs are those of ``tb/nagoya_bps_tb.sv``
 (doc/verification.rst), and scripts are the project's own.
 
@@ -169,6 +170,70 @@ column covers the finding. Bench runs are those of ``tb/nagoya_bps_tb.sv``
        whole number of global routing cells: 41.4 um.
      - No PDN-0110 in the power grid stage's log; sign-off ``grid`` and
        ``ir``
+   * - R8
+     - The die was 2,833.6 x 1,890.4 um (5.36 mm2), and its 81.6 um and
+       122.4 um margins held no cells, so the outline carried the cells and
+       macros at 38% and not at 46%. Each of the formatter's three instances
+       paid 0.89 mm2 for it.
+     - target
+     - The die is the core plus a margin for the pins and met5 strap ends
+       only. The edge wiring runs over the strips, which are derived again
+       (69.0 um).
+     - Sign-off goal ``die_area_um2``; ``make check_floorplan``
+   * - R9
+     - Three ways of steering the router left 455 or more trunk segments off
+       met4 and met5, and the trunk alone on an empty block still left 376
+       (r19). The buffer pins stand off the trunk wires, and the router
+       joins them on met1 to met3.
+     - acceptance
+     - Draw the trunk. Buffers stand under the wire that feeds them, the
+       wires are written by script at the rule's width and held as special
+       wiring through signal routing, then made regular wiring for
+       extraction.
+     - ``make clock_routes``; the drawn-trunk trial r25
+   * - R10
+     - The met5 straps stood every 13.6 um, which left a 2.4 um window for
+       the trunk's centre in each 12 um gap, while static IR drop was 0.36%
+       against 2.5%.
+     - note
+     - The met5 pitch comes from the block's share of the drop (1.0%): the
+       straps stand every 27.2 um, with 25.6 um gaps.
+     - Sign-off ``ir``
+   * - R11
+     - At ``CANDIDATES`` = 1 the slot table's 1,024 weight bits, shadow and
+       active (2,048 flip-flops with their read-back multiplexers), fed
+       nothing but read-back, at 4,740 cells of the flat netlist.
+     - note
+     - Weights are stored only where ``CANDIDATES`` is above 1. At 1 a
+       weight write is answered as a duration write and has no effect, and
+       a weight read returns zero.
+     - Bench; flat netlist count in synthesis
+   * - R12
+     - No ECO round had landed. Four forced cells left 413 router markers
+       in the next session (r18), and hold stood at +0.014 ns.
+     - target
+     - The ECO round routes its changed nets while every other net is held
+       as special wiring, and splices their wiring back.
+     - A forced hold buffer on a scratch copy of the routed block (r24)
+   * - R13
+     - The README's figures came from r23, which ran in a scratch checkout
+       whose route scripts differed from the commit's.
+     - acceptance
+     - ``make signoff`` from a clean checkout of the commit that the README
+       names, and every README figure from that run.
+     - r27
+   * - R14
+     - No timing path had been committed since r03.
+     - note
+     - The final run's record holds the worst setup path of each mode, the
+       worst hold path and the clock-route report's summary.
+     - r27's record
+   * - R15
+     - The route stage holds about 1,000 lines of blockages, guide surgery
+       and fallbacks for the trunk.
+     - note
+     - Cut it back to plain tool commands once the trunk is drawn.
+     - Open until the drawn trunk is in the flow
 
 Status at the chosen size
 -------------------------

@@ -24,6 +24,21 @@ schedule check with exact 17-bit and 20-bit sums. ``--self-test`` runs a set of
 hand-worked cases, for example a tie between codes 0 and 1 at a target of 91
 and the candidate sets at codes 0 and 255 for one, two and three candidates.
 
+The model also knows which slot fields the block keeps. ``stored_fields``
+gives all five where ``CANDIDATES`` is above 1 and only ``DURATION`` at one
+candidate, ``write_slot_field`` gives the status of a ``SHADOW`` write and its
+effect, and ``read_slot_field`` the value read back. The self-test writes a
+weight at one candidate (``OK``, reads ``0x0000``), a duration (kept), both
+while committed (``BUSY``, nothing changes) and a weight at two candidates
+(kept). It also clears the weights of the tie case, which moves the answer at
+two candidates from code 1 to code 0 and leaves code 0 at one candidate. With
+``stored_fields`` returning five at every setting, the self-test fails:
+
+.. code-block:: text
+
+   FAIL weight read, one candidate: got 4660, expected 0
+   model self-test failed
+
 ``gen_cases.py`` builds one table set in which every directed class occurs,
 searches all 65,536 targets for members of each class, and writes a frame of
 three lines. The classes are estimates clamped at 0 and at 511, products that
@@ -87,8 +102,11 @@ table is checked and copied on the first pair of a frame, and markers that
 disagree with the count set the expected ``FRAMING_ERROR``.
 
 Registers. A mirror holds every value written, and ``STATUS`` is read back at
-fixed points and compared bit by bit. The expected reply to a run request comes
-from the mirror (check result, active table, hold pending). Run and hold
+fixed points and compared bit by bit. The mirror follows ``CANDIDATES`` in the
+slot tables as well. With one candidate it drops every weight write, so each
+weight field of ``SHADOW`` and ``ACTIVE`` is expected to read ``0x0000``. The
+expected reply to a run request comes from the mirror (check result, active
+table, hold pending). Run and hold
 requests carry random values in the reserved bits of ``CONTROL``. Most runs end
 by reading every register back, each shadow field twice, because a read must
 not change a register.
@@ -153,6 +171,18 @@ planes.
        and ``STATUS_CLEAR`` without effect, a frame period above 16 bits,
        ``ACTIVE`` after a passing run, and ``BLOCK_ID``.
      - DR4, DR2 (lock)
+   * - ``ring``, weight step
+     - In hold with an active table and nothing committed, a non-zero value
+       is written to every weight field of ``SHADOW``, after the duration in
+       even slots and before it in odd ones. With ``CANDIDATES`` = 1 every
+       weight write is answered ``OK``, every weight field of ``SHADOW`` and
+       ``ACTIVE`` reads ``0x0000`` with ``OK``, and the durations read back as
+       written. After ``COMMIT`` a write to any field, weight or duration, is
+       ``BUSY`` and changes nothing. The run request that follows copies the
+       durations to ``ACTIVE``, whose weights still read zero. The expected
+       values are written into the step rather than taken from the mirror.
+       With 2 or 3 candidates the same step expects the weights back.
+     - Register map, weight fields at one candidate
    * - ``swap``
      - Frames of two lines with no gaps. A new shadow written across a frame
        start without a commit changes nothing. A commit in mid-frame takes
@@ -212,9 +242,14 @@ planes.
        synchronizer edges are dropped, a header at the next edge is executed,
        and the register is unchanged. A reset of three cycles after word 4,
        with the write in the core, and a reset after word 13 each leave the
-       write done once, and the next packet gets its own reply. All shadow
-       fields and other registers read back as written, and the planes do not
-       lose a cycle meanwhile.
+       write done once, and the next packet gets its own reply. Then ring
+       resets of 2 ns come at words 4 to 9 of a write, each at ten points of
+       the ring cycle, with the next header at the second or third edge after
+       the node leaves reset. Each write is done once and each header is
+       executed. All shadow fields and other registers read back as written,
+       and the planes do not lose a cycle meanwhile. The shadow fields used
+       are ones that the block keeps at the configured ``CANDIDATES`` (the
+       durations at one candidate).
      - DR5, R2, R4
    * - ``clamps``
      - The writes and targets of ``tests/cases``. The bench first checks that
@@ -229,7 +264,9 @@ Results on the RTL
 
 All ten runs pass on the RTL with ``CANDIDATES`` = 1 (the RTL default when the
 bench was last run), with seeds 1 to 7 and with core periods of 10, 13.333,
-17.1 and 25 ns.
+17.1 and 25 ns. With the RTL default and the bench's ``CANDIDATES`` both set to
+2, and then both to 3, in a scratch copy outside the repository, the ten runs
+pass at seed 1 and 13.333 ns.
 
 .. list-table::
    :header-rows: 1
@@ -239,38 +276,39 @@ bench was last run), with seeds 1 to 7 and with core periods of 10, 13.333,
      - Wall time (s)
    * - workload
      - pass, ``FIGURE pixels_per_cycle 2.000``
-     - 0.6
+     - 0.4
    * - backpressure
      - pass
-     - 0.5
+     - 0.4
    * - ring
      - pass
-     - 1.0
+     - 1.1
    * - swap
      - pass
-     - 0.8
+     - 0.6
    * - run
      - pass
      - 0.8
    * - hold
      - pass
-     - 0.5
+     - 0.6
    * - tables_in_run
      - pass
-     - 0.6
+     - 0.4
    * - core_reset
      - pass
-     - 0.9
+     - 1.0
    * - ring_reset
      - pass
-     - 0.4
+     - 0.6
    * - clamps
      - pass
-     - 0.3
+     - 0.4
 
 The ten runs take about 6.5 s together, and the bench builds in about 30 s.
-``signoff run signoff/nagoya_bps.toml --only design,bench,mutants,coverage``
-passes. Over four mutant draws the runs catch these:
+``signoff run signoff/nagoya_bps.toml --only design,bench,mutants`` and
+``--only design,bench,coverage`` pass, and ``--only mutants --seed N`` passes
+for seeds 1 to 3. Over the four mutant draws the runs catch these:
 
 .. list-table::
    :header-rows: 1
@@ -316,8 +354,27 @@ The second table fails on its first plane word with comparator 28 cut:
 
    ERROR 381955.4 ns [clamps] plane word 6144 (segment 0, plane 0, word 0): got sof 1 eol 0 plane 0 data c3898a492084608a, expected sof 1 eol 0 plane 0 data c3818a4100044008
 
+The weight step of the ring run was seen to fail on three changes to a
+scratch copy of ``bps_regs.v`` at one candidate. These ran in a scratch bench
+that writes only durations before the step, because the earlier steps of the
+ring run touch the weight fields too and would otherwise fail first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Change
+     - First error of the weight step
+   * - Weights kept at every setting (``FIELDS`` = 5)
+     - ``read data 0xce4b, expected 0x0000 (packet 108 word 15, address 0x0201)``
+   * - ``COMMITTED`` locks only ``DURATION``
+     - ``status word 0x0001, expected 0x0002 (packet 254 word 14, address 0x0201)``
+   * - Weight fields not writable
+     - ``status word 0x0003, expected 0x0001 (packet 28 word 14, address 0x0201)``
+
 The remaining survivors cannot be told apart at the ports with the specified
-clocks (core 75 MHz, ring 25 MHz), for the reasons below.
+clocks (core 75 MHz, ring 25 MHz), for the reasons below. The default draw
+leaves 9, 20 and 104, the same three as before the weight change.
 
 .. list-table::
    :header-rows: 1
@@ -329,11 +386,14 @@ clocks (core 75 MHz, ring 25 MHz), for the reasons below.
    * - default 9
      - ``bps_ring_bridge.v:70``, ``keep_reply`` without ``req_seen``
      - The bridge sends a one-cycle ``ack`` for a request whose ``req`` was
-       dropped by a ring reset. The pulse ends within five core cycles
-       (67 ns) of the reset, while the node is held in reset until the second
-       ring edge after ``ring_rst_n`` rises and samples ``ack`` one ring cycle
-       after that, at least 80 ns after the reset. It would show only with a
-       core period above 16 ns.
+       dropped by a ring reset, when ``reg_done`` comes at the third or fourth
+       core edge after the reset (``req_seen`` already low, ``ring_ready``
+       still high). It then returns to ``WAIT_LOW`` with the same reply
+       registers, so the pulse is the only difference. The pulse ends within
+       five core cycles (67 ns) of the reset, while the node is held in reset
+       until the second ring edge after ``ring_rst_n`` rises and samples
+       ``ack`` one ring cycle after that, at least 80 ns after the reset. It
+       would show only with a core period above 16 ns.
    * - default 20, seed 2 number 15
      - ``bps_sync2.v:11``, ``u_ring_node.u_ack_sync.meta`` without reset
      - The first stage matters only if ``ack`` is still high at the ring edge
@@ -341,8 +401,9 @@ clocks (core 75 MHz, ring 25 MHz), for the reasons below.
        ``ack`` falls within three core cycles, and that edge comes more than
        one ring cycle after the reset. Three core cycles at 75 MHz are exactly
        one ring cycle, so the window is empty (the bench's 13.333 ns leaves it
-       1 ps short). A core clock slower than a third of the ring clock would
-       open it.
+       1 ps short). Unlike the other two, this has no margin. A core clock
+       slower than a third of the ring clock opens the window for ring reset
+       pulses shorter than three core cycles less 40 ns.
    * - default 104, seed 3 number 95
      - ``bps_ring_bridge.v:113``, load of ``ack_status`` and ``ack_rdata``
        inverted (104) or in every cycle (95)
@@ -369,7 +430,7 @@ clocks (core 75 MHz, ring 25 MHz), for the reasons below.
      - In the RTL slot 2 is only ever loaded with 0. Frames are whole
        2048-pixel lines and the input stage stops only at a frame boundary,
        so the first segment of every frame lands in slot 0.
-   * - seed 3 number 8
+   * - seed 3 number 7
      - ``bps_clock_gate.v:9``, clock of the gate of FIFO entry 4 inverted
      - The entry loads at the falling edge instead of the next rising edge,
        with the same data, because the enable and ``push_data`` come from
@@ -381,6 +442,51 @@ clocks (core 75 MHz, ring 25 MHz), for the reasons below.
        starts port 1 reads of the level and map SRAMs. After a core reset the
        stale bits cause a few reads in the first nine cycles, when no pair is
        in the lanes, and every later pair reads its own data.
+
+The 2 ns ring resets at the end of the ring_reset run were added to test the
+reasons given for 9, 20 and 104 (95 has the same reason as 104). We wrote the
+three mutants by hand into scratch copies of the RTL outside the repository
+and ran the ring_reset run at several core periods. At 75 MHz none is caught,
+as argued above. With slower core clocks the resets catch 9 and 20, while 104
+passes at every period tried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core period (ns)
+     - 9
+     - 20
+     - 104
+   * - 10
+     - pass
+     - pass
+     - pass
+   * - 13.333, seeds 1 to 7
+     - pass
+     - pass
+     - pass
+   * - 17.1
+     - pass
+     - **fail**
+     - pass
+   * - 25
+     - **fail**
+     - **fail**
+     - pass
+
+In both failures the stale ``ack`` keeps the node's handshake busy, so the
+header after the reset (at the second edge for 20, at the third for 9) is
+answered ``BUSY``:
+
+.. code-block:: text
+
+   20 at 17.1 ns:  ERROR 205731.0 ns [ring_reset] status word 0x0002, expected 0x0001 (packet 325 word 14, address 0x0230)
+   9 at 25 ns:     ERROR 167771.0 ns [ring_reset] status word 0x0002, expected 0x0001 (packet 250 word 14, address 0x0230)
+
+Mutant 20 was not caught at 13.4, 13.6, 14, 14.5 or 15 ns, and mutant 9 not
+at 16.5, 18, 20 or 22 ns. The windows there are a few nanoseconds wide and
+the 120 resets of the run do not land in them. The sign-off runs the bench at
+13.333 ns only, so 9, 20 and 104 stay survivors there.
 
 Our own scripts
 ---------------
@@ -492,11 +598,13 @@ Where the interface leaves room, the bench takes these readings:
 Not covered
 -----------
 
-With ``CANDIDATES`` = 1 the code is the rounded estimate whatever the weights,
-so the active table never shows in the planes. The swap run then checks the
-frame-start swap only through ``STATUS`` and ``ACTIVE`` reads, and the exact
-pair at which the table changes is not seen at the ports. The distinguishing
-targets come back as soon as ``CANDIDATES`` is 2 or 3.
+With ``CANDIDATES`` = 1 the block keeps no weights and the code is the rounded
+estimate, so the active table never shows in the planes. The swap run then
+checks the frame-start swap only through ``STATUS`` and the durations read
+from ``ACTIVE``, and the exact pair at which the table changes is not seen at
+the ports. The distinguishing targets come back as soon as ``CANDIDATES`` is 2
+or 3. At those settings the bench, weight step included, has been run only in
+a scratch copy, at seed 1 and 13.333 ns.
 
 Frames use 2 or 3 lines, so high bits of the line count are not exercised at
 1080 lines. The bench does not show that ``pix_ready`` is independent of

@@ -2,6 +2,7 @@
 """Reference model of the Nagoya-BPS solver, plane format and schedule check."""
 
 import argparse
+import copy
 import sys
 from dataclasses import dataclass, field
 
@@ -49,6 +50,27 @@ class Solution:
     x2: int
     candidates: tuple
     scores: tuple
+
+
+def stored_fields(candidates):
+    """Slot fields the block keeps. One candidate scores no pair, so only DURATION is kept."""
+    return FIELDS if candidates > 1 else 1
+
+
+def write_slot_field(tables, slot, index, value, candidates, committed=False):
+    """Status of a write to SHADOW[slot] field index, applied to tables. A weight that is
+    not kept is answered as DURATION would be and dropped."""
+    if committed:
+        return "BUSY"
+    if index < stored_fields(candidates):
+        tables.slots[slot][index] = value & 0xFFFF
+    return "OK"
+
+
+def read_slot_field(tables, slot, index, candidates):
+    if index < stored_fields(candidates):
+        return tables.slots[slot][index]
+    return 0
 
 
 def premod_level(tables, target):
@@ -213,6 +235,29 @@ def self_test():
     solution = solve(tables, 91, 2)
     expect("tie keeps the lower code", (solution.primary_code, solution.scores), (0, (47, 47)))
     expect("one above the tie", solve(tables, 92, 2).primary_code, 1)
+
+    # slot fields: weights kept only where pairs are scored
+    fields = Tables()
+    expect("weight write, one candidate", write_slot_field(fields, 3, W_ONLEAK, 0x1234, 1), "OK")
+    expect("weight read, one candidate", read_slot_field(fields, 3, W_ONLEAK, 1), 0)
+    expect("duration, one candidate",
+           (write_slot_field(fields, 3, DURATION, 0x0ABC, 1), read_slot_field(fields, 3, DURATION, 1)),
+           ("OK", 0x0ABC))
+    expect("weight write while committed", write_slot_field(fields, 3, W_ONON, 0x0001, 1, True), "BUSY")
+    expect("duration write while committed", write_slot_field(fields, 3, DURATION, 0x0001, 1, True), "BUSY")
+    expect("duration kept while committed", read_slot_field(fields, 3, DURATION, 1), 0x0ABC)
+    expect("weight, two candidates",
+           (write_slot_field(fields, 3, W_ONLEAK, 0x1234, 2), read_slot_field(fields, 3, W_ONLEAK, 2)),
+           ("OK", 0x1234))
+
+    # without weights the tie case moves at two candidates and stays at one
+    unweighted = copy.deepcopy(tables)
+    for slot in range(SLOTS):
+        unweighted.slots[slot][W_ONON:] = [0] * (FIELDS - 1)
+    expect("two candidates follow the weights",
+           (solve(tables, 92, 2).primary_code, solve(unweighted, 92, 2).primary_code), (1, 0))
+    expect("one candidate ignores the weights",
+           (solve(tables, 92, 1).primary_code, solve(unweighted, 92, 1).primary_code), (0, 0))
 
     # plane words of a line
     line = [Solution(0, 0, pixel & 0xFFFF, (pixel * 3) & 0xFFFF, 0, (), ())

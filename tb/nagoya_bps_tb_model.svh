@@ -29,6 +29,10 @@
     localparam int F_LEAKON = 3;
     localparam int F_LEAKLEAK = 4;
 
+    // Slot fields the block stores. With one candidate no pair is scored, so only DURATION
+    // is kept, and a weight field takes writes without effect and reads as zero.
+    localparam int SLOT_FIELDS = (CANDIDATES > 1) ? 5 : 1;
+
     class bench_model extends bench_ring;
 
         // Core reset values; the SRAM tables keep their contents
@@ -108,7 +112,8 @@
             end else if (address >= 16'h0200 && address < 16'h0280 && address[2:0] < 3'd5) begin
                 s = address[6:3];
                 f = address[2:0];
-                m_shadow[s][f] = data;
+                if (f < SLOT_FIELDS)
+                    m_shadow[s][f] = data;
             end else if (address >= 16'h1000 && address < 16'h1200) begin
                 if (address[0]) begin
                     m_offset[address[8:1]] = data;

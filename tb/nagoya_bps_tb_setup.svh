@@ -43,6 +43,7 @@
     bit          ring_reset_change = 1'b0;
     bit          ring_reset_value = 1'b1;
     real         ring_reset_delay = 1.0;
+    real         ring_reset_width = 0.0;
     int          ring_reset_word_id = -1;
     int          ring_reset_word_index = 0;
 
@@ -55,6 +56,11 @@
             for (int s = 0; s < 16; s++)
                 vector[s] = code[SLOT_BIT[s]];
             return vector;
+        endfunction
+
+        // Shadow address of a field, moved to DURATION where the block keeps no weights
+        static function logic [15:0] stored_shadow(int slot, int field);
+            return A_SHADOW + 16'(8 * slot + ((field < SLOT_FIELDS) ? field : F_DURATION));
         endfunction
 
         // A write the block must accept, mirrored
@@ -192,9 +198,12 @@
                 #1;
         endtask
 
-        static task drive_ring_reset(bit value, real delay = 1.0, int word_id = -1, int word_index = 0);
+        // With width above zero the pin is released again after width, within the same ring cycle
+        static task drive_ring_reset(bit value, real delay = 1.0, int word_id = -1, int word_index = 0,
+                                     real width = 0.0);
             ring_reset_value = value;
             ring_reset_delay = delay;
+            ring_reset_width = width;
             ring_reset_word_id = word_id;
             ring_reset_word_index = word_index;
             ring_reset_change = 1'b1;
@@ -392,6 +401,10 @@
                 && ring_drv_id == 16'(ring_reset_word_id) && ring_drv_index == 5'(ring_reset_word_index)))) begin
             #(ring_reset_delay);
             ring_rst_n = ring_reset_value;
+            if (ring_reset_width > 0.0) begin
+                #(ring_reset_width);
+                ring_rst_n = 1'b1;
+            end
             ring_reset_change = 1'b0;
         end
     end

@@ -149,6 +149,93 @@
             reg_read(A_CONTROL, 16'h0000);
         endtask
 
+        // Weight fields of SHADOW and ACTIVE. The expected values are written out here rather
+        // than taken from the mirror, which keeps no weights at one candidate either.
+        static task test_ring_weights();
+            logic [15:0] duration [16];
+            logic [15:0] weight [16][5];
+            logic [15:0] least;
+            logic [15:0] address;
+            int want;
+
+            least = m_load0 + m_reset0;
+            if (m_load1 + m_reset1 > least)
+                least = m_load1 + m_reset1;
+            if (m_committed || m_running || m_hold_pending || !m_active_valid)
+                fail("bench: weight step needs hold with an active table and no commit");
+
+            // duration first in even slots, weights first in odd ones
+            /*verilator unroll_disable*/
+            for (int s = 0; s < 16; s++) begin
+                duration[s] = least + 16'(rnd_range(0, 999));
+                /*verilator unroll_disable*/
+                for (int f = F_ONON; f <= F_LEAKLEAK; f++)
+                    weight[s][f] = 16'(rnd()) | 16'h0001;
+                if (s % 2 == 0)
+                    void'(post_write(A_SHADOW + 16'(8 * s), duration[s], ST_OK));
+                /*verilator unroll_disable*/
+                for (int f = F_ONON; f <= F_LEAKLEAK; f++)
+                    void'(post_write(A_SHADOW + 16'(8 * s + f), weight[s][f], ST_OK));
+                if (s % 2 == 1)
+                    void'(post_write(A_SHADOW + 16'(8 * s), duration[s], ST_OK));
+            end
+            ring_drain();
+            /*verilator unroll_disable*/
+            for (int s = 0; s < 16; s++) begin
+                mirror_write(A_SHADOW + 16'(8 * s), duration[s]);
+                /*verilator unroll_disable*/
+                for (int f = F_ONON; f <= F_LEAKLEAK; f++)
+                    mirror_write(A_SHADOW + 16'(8 * s + f), weight[s][f]);
+            end
+
+            // shadow and active read back
+            /*verilator unroll_disable*/
+            for (int s = 0; s < 16; s++) begin
+                void'(post_read(A_SHADOW + 16'(8 * s), duration[s]));
+                /*verilator unroll_disable*/
+                for (int f = F_ONON; f <= F_LEAKLEAK; f++) begin
+                    want = (CANDIDATES > 1) ? weight[s][f] : 0;
+                    void'(post_read(A_SHADOW + 16'(8 * s + f), want));
+                    want = (CANDIDATES > 1) ? m_active[s][f] : 0;
+                    void'(post_read(A_ACTIVE + 16'(8 * s + f), want));
+                end
+            end
+            ring_drain();
+
+            // committed: weight and duration writes BUSY, nothing changes
+            void'(reg_set(A_COMMIT, 16'h0001));
+            ring_drain();
+            /*verilator unroll_disable*/
+            for (int s = 0; s < 16; s++) begin
+                /*verilator unroll_disable*/
+                for (int f = F_DURATION; f <= F_LEAKLEAK; f++) begin
+                    address = A_SHADOW + 16'(8 * s + f);
+                    void'(post_write(address, ~duration[s], ST_BUSY));
+                    want = (f == F_DURATION) ? duration[s] : (CANDIDATES > 1) ? weight[s][f] : 0;
+                    void'(post_read(address, want));
+                end
+            end
+            ring_drain();
+            check_status();
+
+            // run copies the committed table to ACTIVE
+            request_run();
+            check_status();
+            /*verilator unroll_disable*/
+            for (int s = 0; s < 16; s++) begin
+                void'(post_read(A_ACTIVE + 16'(8 * s), duration[s]));
+                /*verilator unroll_disable*/
+                for (int f = F_ONON; f <= F_LEAKLEAK; f++) begin
+                    want = (CANDIDATES > 1) ? weight[s][f] : 0;
+                    void'(post_read(A_ACTIVE + 16'(8 * s + f), want));
+                    void'(post_read(A_SHADOW + 16'(8 * s + f), want));
+                end
+            end
+            ring_drain();
+            request_hold();
+            wait_hold();
+        endtask
+
         static task test_ring();
             deadline_ns = 3.0e6;
             bench_reset();
@@ -238,6 +325,7 @@
 
             test_ring_headers();
             test_ring_commit();
+            test_ring_weights();
             check_registers();
         endtask
 

@@ -136,6 +136,9 @@
             int id;
             logic [15:0] kept;
             logic [15:0] late;
+            logic [15:0] cut_address;
+            logic [15:0] core_address;
+            logic [15:0] tail_address;
 
             deadline_ns = 3.0e6;
             bench_reset();
@@ -150,50 +153,70 @@
             ppc_strict = 1'b1;
             wait_frame_position(200, 1000);
 
+            // fields the block stores at this CANDIDATES, so each write shows
+            cut_address = stored_shadow(5, F_ONON);
+            core_address = stored_shadow(7, F_LEAKON);
+            tail_address = stored_shadow(6, F_ONLEAK);
+
             // reset after word 1: the request was never registered
-            kept = m_shadow[5][1];
+            kept = m_shadow[5][cut_address[2:0]];
             /*verilator unroll_disable*/
             for (int i = 0; i < 3; i++)
                 void'(ring_post(16'h1000, A_STATUS, 16'h0000, 1'b0, ANY, ANY));
-            id = post_write(A_SHADOW + 16'd41, ~kept, ANY);
+            id = post_write(cut_address, ~kept, ANY);
             /*verilator unroll_disable*/
             for (int i = 0; i < 4; i++) begin
                 ring_post_loose(1'b1, 1'b0, HDR_WRITE);
-                ring_post_loose(1'b1, 1'b0, A_SHADOW + 16'd41);
+                ring_post_loose(1'b1, 1'b0, cut_address);
                 ring_post_loose(1'b1, 1'b0, ~kept);
             end
             ring_reset_cut(id, 1, 40);
 
             // words that look like a write during the synchronizer's release, then a header
             ring_post_loose(1'b1, 1'b0, HDR_WRITE);
-            ring_post_loose(1'b1, 1'b0, A_SHADOW + 16'd41);
-            id = post_read(A_SHADOW + 16'd41, kept);
+            ring_post_loose(1'b1, 1'b0, cut_address);
+            id = post_read(cut_address, kept);
             ring_post_loose(1'b1, 1'b0, HDR_WRITE);
-            ring_post_loose(1'b1, 1'b0, A_SHADOW + 16'd41);
+            ring_post_loose(1'b1, 1'b0, cut_address);
             ring_post_loose(1'b1, 1'b0, ~kept);
-            void'(post_read(A_SHADOW + 16'd41, kept));
+            void'(post_read(cut_address, kept));
             ring_drain();
 
             // reset after word 4, with the write in the core: done once, and the reply dropped
-            late = m_shadow[7][3] ^ 16'h0ff0;
-            id = ring_post(HDR_WRITE, A_SHADOW + 16'd59, late, 1'b1, ANY, 0, 5);
-            mirror_write(A_SHADOW + 16'd59, late);
+            late = m_shadow[7][core_address[2:0]] ^ 16'h0ff0;
+            id = ring_post(HDR_WRITE, core_address, late, 1'b1, ANY, 0, 5);
+            mirror_write(core_address, late);
             ring_reset_cut(id, 4, 3);
             ring_post_loose(1'b1, 1'b0, HDR_WRITE);
-            ring_post_loose(1'b1, 1'b0, A_SHADOW + 16'd59);
-            void'(post_read(A_SHADOW + 16'd59, late));
-            void'(post_read(A_SHADOW + 16'd41, kept));
+            ring_post_loose(1'b1, 1'b0, core_address);
+            void'(post_read(core_address, late));
+            void'(post_read(cut_address, kept));
             ring_drain();
 
             // reset after word 13: the write reached the core and is done once
-            late = m_shadow[6][2] ^ 16'h5aa5;
-            id = post_write(A_SHADOW + 16'd50, late, ANY);
-            mirror_write(A_SHADOW + 16'd50, late);
+            late = m_shadow[6][tail_address[2:0]] ^ 16'h5aa5;
+            id = post_write(tail_address, late, ANY);
+            mirror_write(tail_address, late);
             ring_reset_cut(id, 13, 20);
             ring_post_loose(1'b1, 1'b0, HDR_READ);
             ring_post_loose(1'b0, 1'b0, 16'h0000);
-            id = post_read(A_SHADOW + 16'd50, late);
+            id = post_read(tail_address, late);
             ring_drain();
+
+            // 2 ns resets at words 4 to 9 of a write, at ten points of the ring cycle: the write
+            // is done once, and a header at the second or third edge after release is executed
+            /*verilator unroll_disable*/
+            for (int word = 4; word < 10; word++) begin
+                /*verilator unroll_disable*/
+                for (int point = 0; point < 20; point++) begin
+                    late = 16'(rnd());
+                    id = ring_post(HDR_WRITE, tail_address, late, 1'b1, ANY, 0, word + 4 + point % 2);
+                    mirror_write(tail_address, late);
+                    void'(post_read(tail_address, late));
+                    drive_ring_reset(1'b0, 1.5 + 4.0 * (point / 2), id, word, 2.0);
+                    ring_drain();
+                end
+            end
 
             // nothing else was written
             /*verilator unroll_disable*/
