@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work. Each
 finding below was worked through as a concrete case, and the plan was changed
 as the fix column says. A second set of cases (R1 to R5) was raised on the
 plan later and is handled the same way, R6 and R7 on the floorplan change
-that followed the first full pass, and R8 to R15 on the routed block of r23
-before closure. The test or run named in the last
+that followed the first full pass, R8 to R15 on the routed block of r23
+before closure, and R16 to R24 on the plan changed for closure (outline,
+power grid, drawn trunk and weight table). The test or run named in the last
 column covers the finding. Bench runs are those of ``tb/nagoya_bps_tb.sv``
 (doc/verification.rst), and scripts are the project's own.
 
@@ -234,6 +235,78 @@ column covers the finding. Bench runs are those of ``tb/nagoya_bps_tb.sv``
      - note
      - Cut it back to plain tool commands once the trunk is drawn.
      - Open until the drawn trunk is in the flow
+   * - R16
+     - The 0.5 ns clock transition of the grade was not checked below the
+       trunk's buffers. The timer does not count those pins as clock pins,
+       so ``set_max_transition -clock_path`` left them to the 0.75 ns data
+       limit. In r23, 23 pins were over 0.5 ns, up to 0.579 ns at
+       ``clock_match_59/A`` behind a clkbuf_16 driving 0.35 pF of tap net.
+     - requirement
+     - ``scripts/clock_latency.tcl`` reads every pin on every sink's clock
+       path against 0.5 ns. Tap nets must stay under about 0.30 pF, which a
+       drawn trunk with a tap for each strip can hold.
+     - ``make clock_latency_routed``
+   * - R17
+     - The specification gave the root and repeater pair 0.36 ns of
+       transition. On r23's extracted wires the repeater output reaches
+       0.492 ns with a 345 fF spine, 8 fF short of the limit.
+     - target
+     - Figures corrected, and the spine load budgeted below about 340 fF
+       or split between two repeaters.
+     - ``make clock_latency_routed`` (R16's transition check)
+   * - R18
+     - The block's 1.0% share of the IR-drop limit is a design goal that
+       no limit holds, since the locked limit is 2.5%.
+     - target
+     - The share is compared with sign-off's ``ir`` figure in each closure
+       run's record and the README.
+     - Sign-off ``ir`` figure
+   * - R19
+     - Ribs at x = 876 to 2,373 um stand over the macro rows, which block
+       met1 to met4. The 160 capture flip-flops and five SRAM clock leaves
+       in the strips behind the rows are reached only through the 60 um
+       gaps or the east margin, about 0.2 pF of extra trunk for the
+       farthest.
+     - target
+     - A drawn trunk gives each strip a met5 branch of its own, entered
+       through a macro gap with its own tap.
+     - The drawn-trunk trial r25 and ``make clock_latency_routed``
+   * - R20
+     - The Clocks section placed a leaf buffer at the centre of its
+       registers and also directly under the wire that feeds it, which can
+       be 300 um apart.
+     - note
+     - A leaf stays at the centre of its registers, and the drawn trunk
+       reaches it by a met4 drop from the nearest met5 gap (at most 13.6 um).
+     - Specification text
+   * - R21
+     - The RTL freeze section named ``d464ba4`` after ``rtl/`` changed at
+       ``08a3537``.
+     - note
+     - The section gives the change, its reason (R11) and the new freeze.
+     - Specification text
+   * - R22
+     - The size figures disagreed (31,748 against 32,270 cells with the
+       weights stored, and a unit total 11 cells over its rows).
+     - note
+     - Figures taken from r23's and r27's synthesis reports.
+     - Specification text
+   * - R23
+     - Starting utilization counts over the core (46.0%), and over the die
+       it is 44.0%.
+     - note
+     - The requirement counts as ``initialize_floorplan`` does, over the
+       core. The die goal of 4.60 mm2 holds the margin.
+     - ``make check_floorplan``; sign-off goal ``die_area_um2``
+   * - R24
+     - With the weights gone, r23's second and third worst hold paths
+       (shadow to active table, +0.02 and +0.03 ns) are gone, but the worst
+       one (``u_lane0.primary_t9[1]``, +0.014 ns) rests on local skew that
+       a new tree changes.
+     - target
+     - No change to the plan. The route stage repairs hold with margin and
+       the ECO stage can now land a hold buffer (R12).
+     - Sign-off ``slack`` in r27
 
 Status at the chosen size
 -------------------------

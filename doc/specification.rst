@@ -109,7 +109,7 @@ counts below are from the flow's own synthesis (runs/r02_sizing.rst).
      - Flat netlist cells
      - SRAM macros
    * - 1
-     - 27,530 (31,748 with the weights stored)
+     - 27,530 (32,270 with the weights stored, r23)
      - 7
    * - 2
      - 46,358
@@ -152,6 +152,8 @@ hierarchical count) and the transposer (7,800 cells against 6,600).
      - 255
    * - Solver memories
      - 242
+   * - Reset synchronizers and top-level glue
+     - 11
    * - Total before flattening
      - 37,278
 
@@ -327,10 +329,15 @@ and a leaf buffer. Each SRAM clock pin has a leaf buffer of its own.
 The root and the trunk repeater are a pair of clkinv_16 cells, not the
 clkbuf_16 of the first plan. A clkbuf_16 driving the 2.5 mm spine gave a
 0.78 ns transition, over the 0.5 ns clock limit, and 0.9 ns of delay, where
-the inverter pair gives 0.36 ns and 0.45 ns. The 308 clock gates of the RTL
+the inverter pair gave 0.36 ns and 0.45 ns on placement estimates. On r23's
+extracted wires the repeater's output reaches 0.492 ns and the pair takes
+0.851 ns, because the routed spine carries 345 fF. About 8 fF more would
+break the limit, so the spine's load (wire and tap pins) must stay under
+about 340 fF, or the spine must be split between two repeaters. The 308 clock gates of the RTL
 are cloned so that each copy drives at most six registers within 80 um,
 because an sdlclkp_4 keeps the 150 ps typical clock-pin transition only up to
-about 47 fF. A leaf buffer is placed at the centre of its registers. A trim
+about 47 fF. A leaf buffer is placed at the centre of its registers, and a
+drawn trunk reaches it by a met4 drop from the nearest met5 gap. A trim
 after the tree resizes the early taps and buffers to slow them without moving
 the latest sink. Placement parasitics underestimate the routed clock nets by
 a factor of 1.3 to 2.4, so after the detailed route and its antenna rounds
@@ -488,9 +495,13 @@ limit, and the four-state reset check.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d464ba4``, where ``rtl/`` last changed. The
-first full sign-off run on the routed block found nothing in the RTL to
-change: the bench, gate-level simulation, equivalence, structure and
-crossing checks passed. A later change to ``rtl/`` needs a reason from a
-report, a review finding or a failing test, and is recorded in
-``runs/runs.rst`` with that reason.
+The RTL was frozen at commit ``d464ba4``. The first full sign-off run on
+the routed block found nothing in the RTL to change: the bench, gate-level
+simulation, equivalence, structure and crossing checks passed. A later
+change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, and is recorded in ``runs/runs.rst`` with that reason.
+
+One change has been made since. At commit ``08a3537`` the slot table's weight
+fields are stored only where ``CANDIDATES`` is above 1, because at one
+candidate they fed nothing but read-back (review finding R11). The RTL is
+frozen again there, and r27 is the first run on it.

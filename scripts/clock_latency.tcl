@@ -52,6 +52,7 @@ foreach inst [sram_instances] {
 # in "12 default ^max core_clk ^ (clock prop) ...".
 sta::worst_slack_cmd max
 set arrivals {}
+set clock_pins {}
 dict for {name pin} $sinks {
     set vertex [lindex [$pin vertices] 0]
     set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
@@ -63,6 +64,7 @@ dict for {name pin} $sinks {
     }
     set stages 0
     foreach step [$path pins] {
+        dict set clock_pins [get_full_name $step] $step
         if {[$step is_driver] && ![$step is_top_level_port]} {
             incr stages
         }
@@ -90,6 +92,32 @@ foreach clock [lsort [dict keys $arrivals]] {
         incr failures
     }
 }
+# Clock transition
+# The grade holds clock pins to 0.5 ns. The timer does not count the pins
+# below the trunk's buffers as clock pins, so set_max_transition
+# -clock_path leaves them to the 0.75 ns data limit. Every pin on a sink's
+# clock path is read here instead.
+set transition_limit 0.5
+set over {}
+set worst {0 none}
+dict for {name pin} $clock_pins {
+    set transition [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$transition > [lindex $worst 0]} {
+        set worst [list $transition $name]
+    }
+    if {$transition > $transition_limit} {
+        lappend over [list $transition $name]
+    }
+}
+puts [format "clock pins %d, worst transition %.3f ns at %s (limit %.1f), %d over" \
+    [dict size $clock_pins] {*}$worst $transition_limit [llength $over]]
+foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
+    puts [format "FAIL transition %.3f ns at %s" {*}$item]
+}
+if {[llength $over]} {
+    incr failures
+}
+
 if {![dict size $arrivals]} {
     puts "FAIL no clock reaches a sink"
     incr failures
