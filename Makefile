@@ -85,7 +85,7 @@ $(BUILD)/route/inputs.sha: $(CTS) FORCE
 	@$(STAMP) $@ flow/route.tcl flow/route_trim.tcl flow/trunk_route.tcl flow/corners.tcl flow/clock_nets.tcl flow/common.tcl $(SDC) $(CTS) $(GRADE_VIEWS)
 
 $(BUILD)/eco/inputs.sha: $(ROUTE) FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/corners.tcl flow/common.tcl $(SDC) $(ROUTE) $(GRADE_VIEWS)
+	@$(STAMP) $@ flow/eco.tcl flow/eco_route.tcl flow/corners.tcl flow/common.tcl $(SDC) $(ROUTE) $(GRADE_VIEWS) -- ECO_FORCE_HOLD=$(ECO_FORCE_HOLD)
 
 $(BUILD)/final/inputs.sha: $(ECO) FORCE
 	@$(STAMP) $@ flow/final.tcl flow/common.tcl $(ECO) $(GRADE_VIEWS)
