@@ -62,7 +62,7 @@ set violators [count_violators]
 puts [format "eco: %s mode, setup %s ns, hold %s ns, %d slew or capacitance violators" $mode \
     [sta::format_time $setup 3] [sta::format_time $hold 3] $violators]
 
-if {$setup >= 0 && $hold >= 0 && !$force} {
+if {$setup >= 0 && $hold >= 0 && $violators == 0 && !$force} {
     puts "eco: $mode mode needs no change"
     keep_input
     exit
@@ -149,6 +149,41 @@ if {$force} {
         } else {
             puts "eco: hold at $name left, setup slack $setup ns"
         }
+    }
+
+    # Transition and load left over
+    # The driver of each pin still over its limit is sized up one step in
+    # its family, since repair_design would rebuffer far too much (above).
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set log [utl::redirectStringEnd]
+    set drivers {}
+    foreach {- name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $log] {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {$net eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] $name
+        }
+    }
+    dict for {name pin} $drivers {
+        set master [get_name [get_property [get_cells $name] liberty_cell]]
+        set larger ""
+        if {[regexp {^(.*_)(\d+)$} $master -> family size]} {
+            foreach step {2 3 4 6 8 12 16} {
+                if {$step > $size && [llength [get_lib_cells -quiet */$family$step]]} {
+                    set larger $family$step
+                    break
+                }
+            }
+        }
+        if {$larger eq ""} {
+            puts "eco: $pin over its limit, driver $name ($master) has no larger size"
+            continue
+        }
+        replace_cell $name $larger
+        puts "eco: $pin over its limit, driver $name sized from $master to $larger"
     }
 }
 

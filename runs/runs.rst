@@ -238,6 +238,28 @@ reports after the stage, macros included, and utilization is over the core.
      - SIGNOFF PASS, 29 checks and lock; own checks: clock routes fail (455 trunk
        segments off met4 and met5), signal layers pass; insertion 3.40 ns,
        skew 0.51 ns
+   * - r24
+     - r23's routed block, ECO round with one forced hold buffer, other
+       nets held as special wiring (scratch build)
+     - ECO, GDS, full sign-off
+     - 0 (+0.337)
+     - 0
+     - +0.019 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS; 2 nets routed, every other net's wiring unchanged;
+       kept out of the release database
+   * - r26
+     - hand-off views from r23's final database, read back as the parent
+     - views
+     -
+     -
+     -
+     -
+     -
+     - r23's timing model had no aging; views.tcl now writes it from aged
+       Liberty and parasitic copies; setup at the boundary within 0.07 ns
+       of sign-off's after the clock offset
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
@@ -248,8 +270,9 @@ r10_route_attempts.rst, r11_strip_floorplan.rst, r12_met5_nets.rst,
 r13_leaf_margin.rst, r14_clock_trim.rst, r15_trim_guides.rst,
 r16_trim_after_antennas.rst, r17_trunk_guides_kept.rst,
 r18_eco_met5_nets.rst, r19_trunk_alone.rst, r20_route_repeat.rst,
-r21_met5_closed.rst, r22_guides_kept.rst and
-r23_met5_closed_guides_kept.rst. The
+r21_met5_closed.rst, r22_guides_kept.rst,
+r23_met5_closed_guides_kept.rst, r24_eco_forced_buffer.rst and
+r26_views_readback.rst. The
 r10 figures are at global route, flush rows first.
 
 ``runs/signoff.csv`` holds the main figures of r12, and those of r14 and
