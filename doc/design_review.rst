@@ -319,8 +319,8 @@ not through the planes. The exact-pair check turns itself on again at 2 or
 3 candidates.
 
 The table below gives each finding's test or run on the routed block of
-r23 (runs/r23_met5_closed_guides_kept.rst), unless another run is named.
-The placement and RTL of r23 are r17's (runs/r17_trunk_guides_kept.rst).
+r28 (runs/r28_release.rst), ``make signoff`` from a clean checkout of
+``64ee947``, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +330,8 @@ The placement and RTL of r23 are r17's (runs/r17_trunk_guides_kept.rst).
      - Result
      - Run
    * - DR1
-     - pass: 6,149 pairs at 10 cycles, frame starts included; ``swap`` passes
+     - pass: every probed pair at 10 cycles, frame starts included;
+       ``swap`` passes
      - ``make latency_probe``, bench
    * - DR2, DR3, DR4, DR5, DR6
      - pass
@@ -339,18 +340,18 @@ The placement and RTL of r23 are r17's (runs/r17_trunk_guides_kept.rst).
    * - DR7
      - pass: seven macros, 60 um apart, 46.0% starting utilization
      - ``make check_floorplan``
-   * - DR8
-     - pass: insertion delay 3.401 ns and skew 0.505 ns over 10,431 sinks
-       at the slow corner with aging and extracted parasitics; at most six
-       stages. Placement parasitics gave 3.019 ns and 0.519 ns in r06.
+   * - DR8, R16, R17
+     - insertion delay 3.395 ns and skew 0.485 ns over every sink at the
+       slow corner with aging and extracted parasitics, at most six stages;
+       **miss**: 18 clock pins over 0.5 ns, 0.547 ns at the spine taps
      - ``make clock_latency_routed``
    * - DR9
-     - no t9 or t10 path at one candidate; setup met at placement (+0.79 ns)
-     - r04
-   * - DR10
-     - **miss**: 455 of 4,873 trunk segments off met4 and met5,
-       mostly short east-west hops on met3 in the tap and rib nets; the
-       spine is one met5 wire of 2,126 um; the router's check is clean
+     - no t9 or t10 path at one candidate; setup met by +0.884 ns
+     - sign-off ``slack``
+   * - DR10, R9
+     - **miss**: 213 of 3,790 trunk segments off met4 and met5; the
+       router's check is clean. The drawn trunk was tried on a testbed
+       (r25) and is not in the flow.
      - ``make clock_routes``, sign-off ``routing``
    * - R1, R2, R4, R5
      - pass
@@ -358,15 +359,49 @@ The placement and RTL of r23 are r17's (runs/r17_trunk_guides_kept.rst).
        ``crossings``
    * - R3
      - the grade check passes; sign-off's ``slack`` and ``clocks`` pass
-       with the grade, and so does ``electrical``
+       with the grade
      - ``make check_grade``, sign-off
    * - R6
-     - pass: every SRAM read-data pin within its load since the route
-       stage's second repair keeps a margin (r14 to r17), against 148 over in r09
+     - **miss**: one SRAM read-data output at 28.49 fF against 27.56 fF,
+       which the ECO session read under the limit; an ECO buffer round at
+       the SRAM pins was dropped (r27)
      - sign-off ``electrical``
    * - R7
      - pass: no PDN-0110 in the power grid log; ``grid`` and ``ir`` pass
-     - r11
+     - r28
+   * - R8, R23
+     - pass: die 4.521 mm2 (goal at most 4.60 mm2), aspect 1.496, 46.0%
+       starting utilization over the core (44.0% over the die)
+     - sign-off ``goals``, ``make check_floorplan``
+   * - R10, R18
+     - pass: 0.45% on VPWR and 0.43% on VGND, within the 1.0% share
+     - sign-off ``ir``
+   * - R11
+     - pass: 27,530 cells in the flat netlist; the bench's weight step
+       passes
+     - synthesis, bench run ``ring``
+   * - R12, R24
+     - pass: r24 landed a forced hold buffer with every other net held;
+       in r28 the ECO stage took hold from -0.019 ns to +0.050 ns
+     - r24, r28
+   * - R13
+     - r28 is ``make signoff`` from a clean checkout of the release commit
+       that the README names
+     - r28
+   * - R14
+     - open: r28's record holds the worst slacks and the first path of
+       each report, not the worst path of each mode
+     - r28
+   * - R15
+     - open until the drawn trunk is in the flow
+     -
+   * - R19
+     - open with the drawn trunk; the rib reach to the strips stays as in
+       r23
+     - r25
+   * - R20, R21, R22
+     - specification text corrected
+     -
 
 DR8 and DR10 share a cause. The trunk's local tap and rib nets make short
 east-west hops between met5 gaps 13.6 um apart, and the detailed router

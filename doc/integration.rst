@@ -1,16 +1,24 @@
 Nagoya-BPS integration notes
 ============================
 
-``nagoya_bps`` is a flat sky130hd hard block of about 32,000 cells and seven
-SRAM macros, 2833.6 um by 1890.4 um, signed off at 75 MHz at ss, 1.60 V,
-100 C with the long-life aging grade. The formatter places it three times,
-once per color. These notes give what the chip team needs to place, supply,
-clock and time it. Port behaviour is in doc/interface.rst.
+``nagoya_bps`` is a flat sky130hd hard block of about 27,500 cells and seven
+SRAM macros, built for 75 MHz at ss, 1.60 V, 100 C with the long-life aging
+grade. The die is 2,600.84 um by 1,738.08 um, and the core is 2,543.80 um by
+1,700.00 um with its lower left corner at (28.52, 19.04). The formatter
+places the block three times, once per color. These notes give what the chip
+team needs to place, supply, clock and time it. Port behaviour is in
+doc/interface.rst.
 
-Every figure below comes from run r23 (its final database and its full
-sign-off, SIGNOFF PASS), and the read-back of its views is recorded in
-runs/r26_views_readback.rst. The figures will be replaced by those of the
-release run.
+The block is **not signed off**. The misses are listed under Known misses
+below. The release run is r28, ``make signoff`` from a clean checkout of
+commit ``64ee947``. The pins, clock arrivals, abstract, scan chains and
+clock-route figures here were measured on r28's final database and views.
+r28's sign-off was still running when these notes were written. Its
+electrical and IR drop checks had reported, with the same figures as the
+sign-off of r27, the preview of r28, and the power and slack figures here
+are r27's. r27 built the same routed database and the same ECO round. Its
+final netlist, abstract, timing model, SPEF and GDS equal r28's apart from
+date stamps, and its clock arrivals and pins measure exactly as r28's.
 
 Hand-off views
 --------------
@@ -51,9 +59,9 @@ example ``set_timing_derate -late -cell_delay 1.0`` on
 Pins
 ----
 
-All signal pins sit on the outline. The pixel stream is on the west edge
-facing the degamma and scaling path, and the plane stream is on the east
-edge facing the DRAM writer.
+All 169 signal pins sit on the outline. The pixel stream is on the west
+edge facing the degamma and scaling path, and the plane stream is on the
+east edge facing the DRAM writer. Pin sizes are width by height in um.
 
 .. list-table::
    :header-rows: 1
@@ -65,34 +73,35 @@ edge facing the DRAM writer.
    * - South
      - ``core_clk``
      - met4, 0.6 x 2.0
-     - x 60.88 to 61.48
+     - x 13.96 to 14.56
    * - South
-     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
-     - met2
-     - x 1155.2 to 1223.4
+     - ``ring_clk``, ``ring_rst_n``, ``ring_out_*``, ``ring_in_*``
+       (in that order from the west)
+     - met2, 0.14 x 0.485
+     - x 1017.22 to 1085.44
    * - West
      - ``core_rst_n``
-     - met3
-     - y 101.5 to 101.8
+     - met3, 2.0 x 0.3
+     - y 38.95 to 39.25
    * - West
      - ``pix_valid``, ``pix_sof``, ``pix_eol``, ``pix_data[31:0]``, ``pix_ready``
-     - met3
-     - y 896.4 to 991.9
+     - met3, 0.8 x 0.3
+     - y 820.27 to 915.77
    * - East
      - ``pln_*`` outputs, ``pln_ready``
-     - met3
-     - y 847.5 to 1043.6
+     - met3, 0.8 x 0.3
+     - y 771.31 to 967.45
    * - North
      - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
-     - met2
-     - x 649.2 to 684.3
+     - met2, 0.14 x 0.485
+     - x 509.38 to 544.48
    * - West and east
      - ``VPWR``, ``VGND``
-     - met5, 1.6 x 3.2
-     - y 82.5 to 1797.7, see Power
+     - met5, 3.2 x 1.6
+     - y 38.3 to 1699.1, see Power
 
-``core_clk`` enters at the southwest corner, where the formatter's clock
-generator sits. The three instances are chained ``ring_out_*`` to
+``core_clk`` enters 14 um from the southwest corner, where the formatter's
+clock generator sits. The three instances are chained ``ring_out_*`` to
 ``ring_in_*``, and a packet's ``HOP`` field picks the instance (0 for the
 first on the chain).
 
@@ -100,11 +109,14 @@ Clocks
 ------
 
 Use these arrivals to balance the block against its neighbours. They are
-measured on r23's final database with extracted parasitics, the grade's
-derates and the specification's ``sky130_fd_sc_hd__clkbuf_8`` driving the
-clock pin, from the clock edge at that driver. The mean is the one that the
-port budgets count from (midway between early and late arrival, registers
-only). Earliest and latest include the SRAM clock pins.
+measured on the final database with extracted parasitics (max RC at ss, min
+RC at ff), the grade's derates and the specification's
+``sky130_fd_sc_hd__clkbuf_8`` driving the clock pin, from the clock edge at
+that driver. The mean is the one that the port budgets count from, the
+average over the registers of the point midway between early and late
+arrival. Earliest is the early arrival and latest the late arrival, both
+over every sink including the SRAM clock pins. Skew is the spread of the
+late arrivals, as ``make clock_latency_routed`` reports it.
 
 .. list-table::
    :header-rows: 1
@@ -117,41 +129,41 @@ only). Earliest and latest include the SRAM clock pins.
      - Skew (ns)
    * - ss, 1.60 V, 100 C
      - ``core_clk``
-     - 2.485
-     - 2.909
-     - 3.401
-     - 0.505
+     - 2.495
+     - 2.900
+     - 3.395
+     - 0.485
    * - ss, 1.60 V, 100 C
      - ``ring_clk``
-     - 1.067
-     - 1.188
-     - 1.290
-     - 0.058
+     - 0.964
+     - 1.075
+     - 1.180
+     - 0.068
    * - ff, 1.95 V, -40 C
      - ``core_clk``
-     - 0.900
+     - 0.905
      - 1.055
-     - 1.248
-     - 0.201
+     - 1.252
+     - 0.198
    * - ff, 1.95 V, -40 C
      - ``ring_clk``
-     - 0.399
-     - 0.447
-     - 0.484
-     - 0.024
+     - 0.363
+     - 0.407
+     - 0.449
+     - 0.031
 
 The port budgets (pixel 5.3 ns, plane 6.7 ns, ring 16 ns, each side) hold
 as written when the neighbours' registers see the clock at the block's mean
 arrival. At the pin they move by that amount. For example, a parent that
 times the pixel inputs from a clock edge at the block pin, with no
 balancing, gains about 3.1 ns of setup slack and loses about 2.7 ns of hold,
-and its pixel input hold then fails by 1.7 ns. Balance the tree first, or
+and its pixel input hold then fails by 1.6 ns. Balance the tree first, or
 give the external paths the block's arrival as their clock latency.
 
 Balance to the table above rather than to the clock-tree arcs in the
 timing model. The model was written with an ideal edge at the clock pin,
-so its latency (``core_clk`` 2.24 to 3.14 ns, ``ring_clk`` 0.68 to
-0.85 ns) lacks the driver and the slew it gives the first clock buffer.
+so its latency (``core_clk`` 2.22 to 3.18 ns, ``ring_clk`` 0.58 to
+0.75 ns) lacks the driver and the slew it gives the first clock buffer.
 
 ``ring_clk`` is asynchronous to ``core_clk`` and may be stopped while the
 ring is idle.
@@ -161,37 +173,41 @@ Power
 
 ``VPWR`` and ``VGND`` feed the logic and the SRAM macros. The formatter's
 grid joins the block at both ends of every horizontal met5 strap, so the
-supply pins are the strap ends on the west and east edges: 63 ``VPWR`` and
-64 ``VGND`` pins on each edge, 1.6 um wide. ``VGND`` straps start at
-y = 82.5 um and ``VPWR`` straps at y = 96.1 um, each net every 27.2 um. The
-parent's met5 straps must meet these ends at the same heights.
+supply pins are the strap ends on the west and east edges: 31 ``VPWR`` and
+31 ``VGND`` pins on each edge, 1.6 um high and 3.2 um deep. The straps
+alternate between the nets every 27.2 um, so each net repeats every
+54.4 um. ``VGND`` straps are centred from y = 39.1 um to 1,671.1 um and
+``VPWR`` straps from y = 66.3 um to 1,698.3 um. The parent's met5 straps
+must meet these ends at the same heights.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (r23 sign-off)
+   * - Figure
      - Value
-   * - Power on the workload, SRAMs included
-     - 97.7 mW (61.3 mW in the SRAMs)
-   * - Static IR drop inside the block, ``VPWR``
-     - 0.359 % (6.46 mV), at the SRAM ``u_plane0``
+   * - Power on the workload, SRAMs included (r27 sign-off)
+     - 91.2 mW
+   * - Static IR drop inside the block, ``VPWR`` (r28 sign-off)
+     - 0.45 % (8.05 mV), at the SRAM ``u_plane0``
    * - Static IR drop inside the block, ``VGND``
-     - 0.350 % (6.29 mV), same place
+     - 0.43 % (7.76 mV), same place
    * - Drop left for the parent's grid, of 2.5 %
-     - 2.14 % (38.5 mV at 1.8 V) on each net
+     - 2.05 % (36.95 mV at 1.8 V) on ``VPWR``, 2.07 % (37.2 mV) on ``VGND``
 
-The block's figure assumes ideal supplies at all strap ends, which is what
-the parent has to deliver within its 2.14 %.
+The block's own share of the 2.5 % is at most 1.0 % in the specification,
+and the block uses less than half of it. The figures assume ideal supplies
+at all 62 strap ends of each net, which is what the parent has to deliver
+within its remaining 2.05 %.
 
 Blockages
 ---------
 
 The abstract obstructs every layer from nwell to met5 over the whole
 outline, so the parent can neither place nor route over the block. Its
-own rows start 122.4 um inside the west and east edges and 81.6 um inside
+own rows start 28.52 um inside the west and east edges and 19.04 um inside
 the south and north edges, and the pins are reached from outside the
-outline. No signal net of the block uses met5, but the met5 straps and the
-clock trunk do.
+outline. There are no other keep-outs in the abstract. No signal net of the
+block uses met5, but the met5 straps and the clock trunk do.
 
 Modes and test
 --------------
@@ -220,10 +236,11 @@ The block has two modes, each with its own SDC.
 
 The timing model is of the functional mode only, and ``scan_en`` and
 ``test_mode`` have no arcs in it. Shift-mode timing at the ports rests on the
-block's sign-off, where the worst shift port path (``scan_out[8]``) has
-36.3 ns of setup slack at ss.
+block's sign-off, which meets setup and hold in shift mode at every corner.
+In a timing session of our own on r28's netlist and max-RC parasitics, the
+worst shift port path (``scan_out[8]``) has 36.2 ns of setup slack at ss.
 
-.. list-table:: Scan chains (r23, stitched by its scan stage)
+.. list-table:: Scan chains (r28, stitched by its scan stage)
    :header-rows: 1
 
    * - Chain
@@ -233,7 +250,7 @@ block's sign-off, where the worst shift port path (``scan_out[8]``) has
    * - 0 to 7
      - ``core_clk``
      - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 1,303 (chain 0), 1,302 (chains 1 to 7)
+     - 1,047 (chain 0), 1,046 (chains 1 to 7)
    * - 8
      - ``ring_clk``
      - ``scan_in[8]``, ``scan_out[8]``
@@ -252,6 +269,42 @@ recovery check from each reset pin to its clock. The parent may leave it
 unconstrained or bound it, and the block's sign-off bounds the paths inside
 to one period of the synchronizer's clock.
 
+Known misses
+------------
+
+r27's sign-off of the same database gave SIGNOFF FAIL, and r28's had
+already failed ``electrical`` when these notes were written. These misses
+matter to the parent:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Figure
+     - Effect on integration
+   * - SRAM read-data output ``u_solver_mem.u_level_table.u_macro/dout0[20]``
+       over its load limit (sign-off ``electrical``)
+     - 28.49 fF against 27.56 fF, 3 % over (r28)
+     - Inside the block, on a read path of the level table. The pin drives
+       more than its Liberty view allows, so the delay on that output is
+       less certain than elsewhere.
+   * - Clock trunk segments off met4 and met5 (``make clock_routes``)
+     - 213 of 3,790, 2.85 mm of them on met3, 1.30 mm on met1, 0.19 mm on
+       met2 (r28)
+     - The trunk rule is not met on those short hops. They are in the
+       extracted parasitics, so the arrivals above include them.
+   * - Clock pins over the grade's 0.5 ns transition
+       (``make clock_latency_routed``)
+     - 18 pins at the spine taps (``clock_spine_tap_*``), 0.547 ns (r28)
+     - Inside the block's clock tree, below the spine. The arrivals above
+       are measured with these slews.
+
+r27's ``record`` check failed as well, because ``runs/signoff.csv`` still
+holds figures from before the die and the weight table were cut. It
+compares figures with that record and says nothing about the layout. Every
+other check passed, among them setup (+0.884 ns) and hold (+0.050 ns) over
+both modes and every corner, routing, DRC, LVS, antennas and IR drop.
+
 Estimates and open points
 -------------------------
 
@@ -259,26 +312,32 @@ These figures are estimates:
 
 * The SRAMs have only a typical Liberty view, derated by +16.6 % and -10 %
   at every corner. Sign-off marks every path through an SRAM as an
-  estimate. No port path reaches an SRAM (checked in r26), so the model's
-  port arcs do not rest on them, but the SRAM clock pins are among the
-  earliest and latest arrivals above.
+  estimate. The SRAM power, and so the power and IR drop above, is only
+  what that view and the configured macro power state. No port path
+  reaches an SRAM (checked in r26 on r23's views), so the model's port arcs
+  do not rest on them, but the SRAM clock pins are among the earliest and
+  latest arrivals above.
 * The aging in the model comes from Liberty delay tables scaled by the
-  grade's factors. Once the clock arrival is allowed for, its setup slack
-  lies within 0.07 ns of sign-off's at every interface (r26). The scaled
-  tables make it slightly pessimistic, and the ideal clock edge makes the
-  ring outputs slightly optimistic.
+  grade's factors. On r23's views (r26) the model's setup slack lay within
+  0.07 ns of sign-off's at every interface once the clock arrival was
+  allowed for. The scaled tables make it slightly pessimistic, and the
+  ideal clock edge makes the ring outputs slightly optimistic.
 * The model has one clock-to-output value, the late one, and uses it for
   hold too. Hold at the block's outputs therefore reads 0.26 to 0.72 ns
-  better in the parent than it is (r26). Take hold at the outputs from the
-  block's sign-off, which meets the budget (``-min 0`` from the mean arrival)
-  with 0.778 ns at ss and 0.211 ns at ff.
+  better in the parent than it is (r26, on r23's views). Take hold at the
+  outputs from the block's sign-off, which meets hold with +0.050 ns or
+  more at every corner.
 
 These were not checked:
 
 * There is no fast-corner model, so the parent cannot check hold across the
   boundary at ff with the views. Only the block's own sign-off covers it.
+* The comparison of model and sign-off at each interface (r26) was not
+  repeated on r28's views, so the 0.07 ns and 0.26 to 0.72 ns above are
+  r23's.
 * The abstract has not been compared with the GDS by an LVS or DRC run of a
   parent, and it gives no partial metal areas for the antenna rule (only
-  the gate and diffusion areas on each pin, which r26 checked).
+  the gate and diffusion areas on each pin, which r26 checked on r23's
+  abstract).
 * The netlist carries no supply pins, so a parent LVS has to connect
   ``VPWR`` and ``VGND`` itself.

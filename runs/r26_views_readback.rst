@@ -286,3 +286,55 @@ Not checked
 * The insertion measurement at ff was a scratch session, not a kept script.
 * ``make views`` itself was not run end to end, for the reasons above, and
   sign-off was not run on the views.
+
+Read-back of r28's views
+------------------------
+
+The read-back was run again, unchanged, on r27's views. They hold the ECO
+round of ``64ee947`` (``wire14172`` as ``buf_16``), and their abstract,
+timing model, netlist and SPEF equal those of the release run r28 apart
+from date stamps. Their ``commit.txt`` names ``9609d99``, whose views
+recipe is the same as ``64ee947``'s. The model's slacks at the pin (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup
+     - Hold
+   * - pixel inputs
+     - 4.167
+     - -1.620
+   * - ``pix_ready``
+     - 2.519
+     - 4.998
+   * - ``pln_ready``
+     - 3.984
+     - -1.845
+   * - plane outputs
+     - 1.429
+     - 4.129
+   * - ring inputs
+     - 18.662
+     - 0.281
+   * - ring outputs
+     - 20.393
+     - 2.383
+   * - ``scan_in[7:0]``
+     - 10.410
+     - -2.018
+   * - ``scan_out[7:0]``
+     - 4.120
+     - 4.453
+   * - ``scan_in[8]``
+     - 31.042
+     - 0.015
+   * - ``scan_out[8]``
+     - 27.092
+     - 4.322
+
+The pattern is r23's, with the pixel, ``pln_ready`` and core scan inputs
+failing hold at the pin by the clock latency. The residuals against
+sign-off were not worked out. r27's sign-off tables had been overwritten by a later
+sign-off of another database in the same build folder, and r28's own
+sign-off had not finished.

@@ -260,6 +260,38 @@ reports after the stage, macros included, and utilization is over the core.
      - r23's timing model had no aging; views.tcl now writes it from aged
        Liberty and parasitic copies; setup at the boundary within 0.07 ns
        of sign-off's after the clock offset
+   * - r27
+     - weights not stored at one candidate, die cut to the core plus a pin
+       margin, met5 pitch doubled, strips 69 um
+     - GDS, views, full sign-off
+     - 0 (+0.884)
+     - 0
+     - +0.050 (fast, after the ECO round)
+     - 0
+     - 0
+     - SIGNOFF FAIL: electrical (one SRAM output at 28.49 fF), record;
+       27,530 cells; die 4.521 mm2; IR 0.45%; 213 trunk segments off met4
+       and met5; 18 clock pins over 0.5 ns
+   * - r25
+     - trunk drawn by script on r23's database and held as special wiring
+       through the signal route (testbed)
+     - route (testbed)
+     -
+     -
+     -
+     - 0
+     - 0
+     - 256 of 300 trunk nets drawn, 113 of 2,831 segments off the rule,
+       all in the 44 nets left to the router; skew 0.853 ns before trim
+   * - r28
+     - release 1.0, ``make signoff`` from a clean checkout of ``64ee947``
+     - GDS, views, full sign-off
+     - 0 (+0.884)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - SIGNOFF FAIL: electrical, record; databases equal r27's; 7,459 s
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
@@ -271,8 +303,9 @@ r13_leaf_margin.rst, r14_clock_trim.rst, r15_trim_guides.rst,
 r16_trim_after_antennas.rst, r17_trunk_guides_kept.rst,
 r18_eco_met5_nets.rst, r19_trunk_alone.rst, r20_route_repeat.rst,
 r21_met5_closed.rst, r22_guides_kept.rst,
-r23_met5_closed_guides_kept.rst, r24_eco_forced_buffer.rst and
-r26_views_readback.rst. The
+r23_met5_closed_guides_kept.rst, r24_eco_forced_buffer.rst,
+r25_drawn_trunk.rst, r26_views_readback.rst, r27_outline.rst and
+r28_release.rst. The
 r10 figures are at global route, flush rows first.
 
 ``runs/signoff.csv`` holds the main figures of r12, and those of r14 and
