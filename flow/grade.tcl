@@ -31,8 +31,20 @@ foreach macro $macros {
     if {$removed == 0} {
         error "grade: no 0.04 ns pin limit found in the $macro Liberty"
     }
+
+    # The read data pins may drive 27.56 fF. Their routed wires leave the
+    # macro's pin side and turn along the edge channel, and in r28 one came
+    # out at 28.49 fF where repair had left it under 80% of the limit on
+    # global routes. The flow's view therefore holds them to 60%, so that
+    # repair buffers a long read net at the macro. Sign-off keeps the kit's
+    # limit.
+    set output_limit [format %.6f [expr {0.6 * 0.02756}]]
+    set tightened [regsub -all -line {^(\s*max_capacitance\s*:\s*)0\.02755\d*\s*;} $liberty "\\1$output_limit;" liberty]
+    if {$tightened == 0} {
+        error "grade: no 27.56 fF output limit found in the $macro Liberty"
+    }
     write_text $out/$macro.lib $liberty
-    puts "grade: $macro.lib, $removed pin limits removed"
+    puts "grade: $macro.lib, $removed pin limits removed, $tightened output limits at $output_limit pF"
 
     # LEF: the kit's view has no antenna data, so the router would not
     # protect nets into the macro. Give every input pin a gate area.
