@@ -466,7 +466,12 @@ Long-life grade
 The grade is applied by one script (``flow/grade.tcl``) to the installed kit.
 It writes run-time copies of the SRAM Liberty without its 0.04 ns pin
 transition limit and of the SRAM LEF with antenna gate area, and defines the
-clock trunk rule. Every SDC carries the grade's timing part in every mode and
+clock trunk rule. The same Liberty copy holds the SRAM read data pins to 60%
+of their 27.56 fF load limit. That is a flow margin rather than part of the
+grade. A read net leaves the macro's pin side and turns along the edge
+channel, and in r28 one came out at 28.49 fF after repair had left it under
+80% of the limit on its global route. Sign-off reads the kit's view with
+the full limit. Every SDC carries the grade's timing part in every mode and
 corner: a late cell derate of 1.05 x 1.06 = 1.113 on top of an early 0.95
 (1.10 x 1.06 and 0.90 on the typical-only SRAMs), net derates of 5% both
 ways, a maximum transition of 0.75 ns on data and 0.5 ns on clock paths, and

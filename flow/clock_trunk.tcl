@@ -295,66 +295,30 @@ for {set index 0} {$index < [llength $patches]} {incr index} {
 }
 set patches [lsearch -all -inline -not -index 1 $patches {}]
 
-# Halves and spine taps per rib
+# Root and riser
+# The root stands at the core corner nearest the clock pin, and the riser
+# climbs the west side of the core on met4 to the trunk repeater at the
+# west end of the spine. Both are inverters, so the spine is upright.
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set root [place_cell $inverter_master clock_root [$pin_box xMin] [$pin_box yMin]]
+set repeater [place_cell $inverter_master clock_trunk_repeater [lindex $ribs 0] $spine_y]
+[$root findITerm A] connect $port_net
+set riser [clock_net clock_trunk]
+[$root findITerm Y] connect $riser
+[$repeater findITerm A] connect $riser
+set spine [clock_net clock_spine]
+[$repeater findITerm Y] connect $spine
+set trunk_cells [list $root $repeater]
+
+# Spine taps and half ribs
 # A half rib with more rib taps than one spine tap should drive is split
 # into an inner and an outer rib, each with a spine tap of its own.
+set rib_nets {}
 set halves {}
 foreach patch $patches {
     lassign [split [lindex $patch 0] ,] rib side
     dict lappend halves ${rib}_$side $patch
 }
-set rib_spine_taps [lrepeat [llength $ribs] 0]
-dict for {half members} $halves {
-    set rib [lindex [split $half _] 0]
-    lset rib_spine_taps $rib [expr {[lindex $rib_spine_taps $rib] + int(ceil([llength $members] / double($rib_max_taps)))}]
-}
-
-# Root, riser and two spine repeaters
-# The root stands at the core corner nearest the clock pin, and the riser
-# climbs the west side of the core on met4 and runs east along the spine's
-# gap on met5. The spine is cut in two, a west part from the first rib and
-# an east part from rib k, each driven by its own repeater on the riser,
-# because one clkinv_16 driving the whole spine (about 0.52 pF) reached
-# 0.547 ns at its taps in r28, over the 0.5 ns clock limit. The cut is put
-# where the largest of the three loads (the riser with both repeaters, and
-# the two spine parts with their taps) is smallest, at the wire
-# capacitance that extraction gave the drawn spine in r25. All three
-# drivers are inverters, so both spine parts are upright.
-set wire_capacitance 0.17e-3
-set inverter_input [get_property [lindex [get_lib_pins */[$inverter_master getName]/A] 0] capacitance]
-set tap_input [get_property [lindex [get_lib_pins */[$tap_master getName]/A] 0] capacitance]
-set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set riser_length [microns [expr {abs([lindex $ribs 0] - [$pin_box xMin]) + abs($spine_y - [$pin_box yMin])}]]
-set best {}
-for {set cut 1} {$cut < [llength $ribs]} {incr cut} {
-    set riser_load [expr {$wire_capacitance * ($riser_length + [microns [expr {[lindex $ribs $cut] - [lindex $ribs 0]}]]) + 2 * $inverter_input}]
-    set west_load [expr {$wire_capacitance * [microns [expr {[lindex $ribs $cut-1] - [lindex $ribs 0]}]] + $tap_input * [tcl::mathop::+ {*}[lrange $rib_spine_taps 0 $cut-1]]}]
-    set east_load [expr {$wire_capacitance * [microns [expr {[lindex $ribs end] - [lindex $ribs $cut]}]] + $tap_input * [tcl::mathop::+ {*}[lrange $rib_spine_taps $cut end]]}]
-    set largest [expr {max($riser_load, $west_load, $east_load)}]
-    if {$best eq "" || $largest < [lindex $best 1]} {
-        set best [list $cut $largest $riser_load $west_load $east_load]
-    }
-}
-lassign $best spine_cut largest riser_load west_load east_load
-puts [format "clock trunk: spine cut at rib %d, estimated loads %.0f fF riser, %.0f fF west spine, %.0f fF east spine" \
-    $spine_cut [expr {$riser_load * 1e3}] [expr {$west_load * 1e3}] [expr {$east_load * 1e3}]]
-
-set root [place_cell $inverter_master clock_root [$pin_box xMin] [$pin_box yMin]]
-set west_repeater [place_cell $inverter_master clock_trunk_repeater_west [lindex $ribs 0] $spine_y]
-set repeater [place_cell $inverter_master clock_trunk_repeater [lindex $ribs $spine_cut] $spine_y]
-[$root findITerm A] connect $port_net
-set riser [clock_net clock_trunk]
-[$root findITerm Y] connect $riser
-[$west_repeater findITerm A] connect $riser
-[$repeater findITerm A] connect $riser
-set west_spine [clock_net clock_spine_west]
-[$west_repeater findITerm Y] connect $west_spine
-set spine [clock_net clock_spine]
-[$repeater findITerm Y] connect $spine
-set trunk_cells [list $root $west_repeater $repeater]
-
-# Spine taps and half ribs
-set rib_nets {}
 set ordered {}
 dict for {half members} $halves {
     lassign [split $half _] rib side
@@ -368,7 +332,7 @@ dict for {half members} $halves {
         set name [expr {$parts > 1 ? "${half}_$part" : $half}]
         set offset [expr {[$tap_master getHeight] * ($side eq "north" ? 1 + 2 * $part : -2 - 2 * $part)}]
         set spine_tap [place_cell $tap_master clock_spine_tap_$name [lindex $ribs $rib] [expr {$spine_y + $offset}]]
-        [$spine_tap findITerm A] connect [expr {$rib < $spine_cut ? $west_spine : $spine}]
+        [$spine_tap findITerm A] connect $spine
         set rib_net [clock_net clock_rib_$name]
         [$spine_tap findITerm X] connect $rib_net
         lappend trunk_cells $spine_tap

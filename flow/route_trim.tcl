@@ -27,7 +27,6 @@ set sizes {
 }
 set leaf_slew 0.22e-9
 set branch_slew 0.4e-9
-set input_slew 0.45e-9
 
 # Tree
 # Buffers in order from the root down, and the sinks below each: register
@@ -108,34 +107,12 @@ proc report_range {label} {
     puts [format "trim: %s, sinks at %.3f to %.3f ns, skew %.3f ns" $label [expr {$early * 1e9}] [expr {$late * 1e9}] [expr {($late - $early) * 1e9}]]
 }
 
-proc net_vertices {net} {
-    set vertices {}
-    foreach pin [get_pins -quiet -of_objects $net] {
-        lappend vertices {*}[$pin vertices]
-    }
-    return $vertices
-}
-
-proc worst_slew {vertices} {
-    set worst 0.0
-    foreach vertex $vertices {
-        foreach edge {rise fall} {
-            set worst [expr {max($worst, [$vertex slew $edge max])}]
-        }
-    }
-    return $worst
-}
-
 # Sizes
 # Each buffer, from the root down, takes the size that brings the earliest
 # and the latest sink below it nearest the window, keeping its own size on
 # a tie. Its output slew stays under 0.22 ns where it drives registers,
 # which holds 150 ps at the typical corner, and under 0.4 ns elsewhere.
-# A size is also refused where it takes the buffer's input net over
-# 0.45 ns, or over that net's slew before where it was higher already,
-# because the input load of a larger size slows every buffer on that net.
-# r28 left the spine at 0.547 ns, over the 0.5 ns clock limit. A second
-# pass starts from the sizes of the first.
+# A second pass starts from the sizes of the first.
 report_range "extracted"
 set initial {}
 foreach inst $buffers {
@@ -148,17 +125,11 @@ foreach pass {1 2} {
         set output [lindex [[get_pins $name/X] vertices] 0]
         set original [[$inst getMaster] getName]
         set limit [expr {[dict exists $leaves $inst] ? $leaf_slew : $branch_slew}]
-        set input_vertices [net_vertices [get_nets -of_objects [get_pins $name/A]]]
-        refresh [concat $vertices $input_vertices]
-        set input_limit [expr {max($input_slew, [worst_slew $input_vertices])}]
         set best {}
         foreach size $sizes {
             replace_cell [get_cells $name] [lindex [get_lib_cells */$size] 0]
-            refresh [concat $vertices $input_vertices]
+            refresh $vertices
             if {$size ne [lindex $sizes 0] && [$output slew rise max] > $limit} {
-                continue
-            }
-            if {$size ne $original && [worst_slew $input_vertices] > $input_limit} {
                 continue
             }
             lassign [arrival_range $vertices] early late
@@ -195,6 +166,24 @@ set families {
     sky130_fd_sc_hd__buf {2 4 6 8 12}
     sky130_fd_sc_hd__inv {2 4 6 8 12}
     sky130_fd_sc_hd__clkbuf {2 4 8 16}
+}
+
+proc net_vertices {net} {
+    set vertices {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+        lappend vertices {*}[$pin vertices]
+    }
+    return $vertices
+}
+
+proc worst_slew {vertices} {
+    set worst 0.0
+    foreach vertex $vertices {
+        foreach edge {rise fall} {
+            set worst [expr {max($worst, [$vertex slew $edge max])}]
+        }
+    }
+    return $worst
 }
 
 sta::find_timing
