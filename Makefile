@@ -175,11 +175,13 @@ layout_checks: clock_latency_routed clock_routes signal_layers check_floorplan s
 
 # Sign-off: the level from a clean checkout to GDS and views, the project's
 # own checks, then the full sign-off run. Each part runs even when an
-# earlier one fails, and the target fails if any did.
+# earlier one fails, and the target fails if any did. A release run passes
+# SIGNOFF_FLAGS=--record, so that runs/signoff.csv takes its figures.
+SIGNOFF_FLAGS ?=
 signoff: $(GDS) $(VIEWS)
 	status=0; \
 	$(MAKE) -k layout_checks check_grade rtl_checks || status=1; \
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # Scan shift through every chain, on the stitched netlist and on the final one
