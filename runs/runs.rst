@@ -293,6 +293,18 @@ reports after the stage, macros included, and utilization is over the core.
      - 0
      - SIGNOFF FAIL: electrical, record; databases equal r27's; 7,459 s
 
+   * - r30
+     - spine cut in two on two repeaters, SRAM read pins held to 60% in the
+       flow's view; ``make signoff`` from a clean clone of ``377e2ce``
+     - route, stopped after the first trim round
+     - 0 (global route)
+     - 0
+     - +0.110 (fast, global route)
+     - 0
+     - 0
+     - east spine repeater 0.510 ns; trim to 4.558 ns latest sink; worst
+       SRAM read pin 16.35 fF
+
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
 fast corner). The records are r01_first_synthesis.rst, r02_sizing.rst,
@@ -304,8 +316,8 @@ r16_trim_after_antennas.rst, r17_trunk_guides_kept.rst,
 r18_eco_met5_nets.rst, r19_trunk_alone.rst, r20_route_repeat.rst,
 r21_met5_closed.rst, r22_guides_kept.rst,
 r23_met5_closed_guides_kept.rst, r24_eco_forced_buffer.rst,
-r25_drawn_trunk.rst, r26_views_readback.rst, r27_outline.rst and
-r28_release.rst. The
+r25_drawn_trunk.rst, r26_views_readback.rst, r27_outline.rst,
+r28_release.rst and r30_spine_cut.rst. The
 r10 figures are at global route, flush rows first.
 
 ``runs/signoff.csv`` holds the main figures of r12, and those of r14 and
