@@ -333,7 +333,15 @@ the inverter pair gave 0.36 ns and 0.45 ns on placement estimates. On r23's
 extracted wires the repeater's output reaches 0.492 ns and the pair takes
 0.851 ns, because the routed spine carries 345 fF. About 8 fF more would
 break the limit, so the spine's load (wire and tap pins) must stay under
-about 340 fF, or the spine must be split between two repeaters. The 308 clock gates of the RTL
+about 340 fF. Routed, it came to about 0.52 pF and 0.547 ns in r28. Cutting
+the spine in two, with a second repeater that the riser feeds, did not
+serve (runs/r30_spine_cut.rst). The routed trunk carries about 0.23 fF/um,
+so riser and spine together, about 3.2 mm, leave one of the three drivers
+over 0.4 pF wherever the cut falls. The spine drawn in r25 carried
+0.378 pF of wire, which with its 17 clkbuf_16 tap pins (0.13 pF) still
+comes to about 0.5 pF. Closing it needs both a drawn spine and smaller spine
+taps, or a seventh stage, which the insertion delay limit leaves little
+room for. The 308 clock gates of the RTL
 are cloned so that each copy drives at most six registers within 80 um,
 because an sdlclkp_4 keeps the 150 ps typical clock-pin transition only up to
 about 47 fF. A leaf buffer is placed at the centre of its registers, and a
