@@ -292,6 +292,20 @@ connect_supplies
 # buffers or inverters (flow/clock_nets.tcl).
 set ndr_nets [clock_trunk_nets]
 
+# Trunk cells on the drawn wires
+# The spine and rib taps go onto the wires that the route stage draws
+# (flow/trunk_draw.tcl), once their sizes are final, and any other trunk
+# cell with a pin under a met4 strap moves to a free site clear of it.
+source [file join [file dirname [info script]] trunk_route.tcl]
+source [file join [file dirname [info script]] trunk_draw.tcl]
+trunk_obstacles
+set on_wires [place_on_trunk clock_spine]
+detailed_placement
+set cleared [place_clear_of_straps $ndr_nets $on_wires]
+check_placement -verbose
+save_rib_columns
+puts "cts: [llength $on_wires] cells on the spine and ribs, [llength $cleared] moved clear of the straps"
+
 # Verilog has one name space for a module's nets and instances, so a net
 # named as an instance makes the written netlist unreadable.
 set instance_names {}

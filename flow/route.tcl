@@ -11,6 +11,7 @@ proc elapsed {step} {
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] trunk_route.tcl]
+source [file join [file dirname [info script]] trunk_draw.tcl]
 read_db $build/cts/$top.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -54,7 +55,6 @@ foreach net [[ord::get_db_block] getNets] {
         $net setNonDefaultRule NULL
     }
 }
-set trunk_nets [lmap net [dict keys $trunk_rules] {$net getName}]
 
 # Global route
 # Once a clock range reaches met5, this global router lets some signal nets
@@ -135,10 +135,39 @@ check_placement -verbose
 check_antennas -report_file $out/antenna_global.rpt
 elapsed "antenna repair"
 
+# Drawn trunk
+# Each trunk net is drawn on met4 and met5 by script (flow/trunk_draw.tcl)
+# and held as special wiring, with no guides, so the detailed router routes
+# the signal nets around it and never touches it. The antenna repair above
+# gave some trunk nets diodes for the router's wires, beside the pins where
+# the stacks go, so those are taken out first. A drawn net's drops are kept
+# short enough for its gates instead (see reach_column). Every cell on a
+# drawn net is then made firm, so that no later legalization moves a pin
+# from under its stack. A net that cannot be drawn is routed in the trunk
+# pass below, as before.
+set removed [remove_trunk_diodes [dict keys $trunk_rules]]
+trunk_obstacles
+puts "route: [load_rib_columns [dict keys $trunk_rules]] rib columns from the clock stage, $removed diodes taken off trunk nets"
+set plans [plan_trunk [dict keys $trunk_rules] {clock_spine clock_trunk}]
+hold_trunk $plans
+set anchored 0
+dict for {net plan} $plans {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            incr anchored
+        }
+    }
+}
+set undrawn [dict filter $trunk_rules script {net rule} {expr {![dict exists $plans $net]}}]
+puts "route: [dict size $plans] trunk nets drawn and held, [dict size $undrawn] left to the router, $anchored cells made firm"
+elapsed "trunk drawing"
+
 # Trunk routes
-# The trunk nets, which carry the trunk rule, are routed on met4 and met5 in
-# a second pass over the final placement, diodes included. Only their guides
-# are kept. The global router gives the clock range to every clock net
+# The trunk nets that were not drawn, which carry the trunk rule, are routed
+# on met4 and met5 in a second pass over the final placement, diodes
+# included. Only their guides are kept. The global router gives the clock range to every clock net
 # without a register pin, which includes the nets into the clock gates, and
 # with all of those on met4 and met5 this pass overflowed for 14 minutes and
 # relaxed the rule on the spine. Every other net is therefore marked special
@@ -151,37 +180,48 @@ write_guides $out/signal.guide
 dict for {net rule} $trunk_rules {
     $net setNonDefaultRule $rule
 }
-set skipped {}
-foreach net [[ord::get_db_block] getNets] {
-    if {![dict exists $trunk_rules $net] && ![$net isSpecial]} {
-        $net setSpecial
-        lappend skipped $net
+set undrawn_names [lmap net [dict keys $undrawn] {$net getName}]
+set trunk_guides {}
+if {[dict size $undrawn]} {
+    set skipped {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![dict exists $trunk_rules $net] && ![$net isSpecial]} {
+            $net setSpecial
+            lappend skipped $net
+        }
+    }
+    set_routing_layers -signal $signal_layers -clock met4-met5
+    utl::teeStringBegin
+    global_route -congestion_iterations 100 -congestion_report_file $out/congestion_trunk.rpt -verbose
+    set log [utl::teeStringEnd]
+    foreach net $skipped {
+        $net clearSpecial
+    }
+    if {![regexp {Routed nets: (\d+)} $log -> routed] || $routed != [dict size $undrawn]} {
+        error "trunk pass routed [expr {[info exists routed] ? $routed : "no"}] nets, not the [dict size $undrawn] trunk nets left to it"
+    }
+    set relaxed [regexp -all -inline -line {GRT-0273.*for net: (\S+)} $log]
+    set channel [open $out/trunk_relaxed.rpt w]
+    foreach {line net} $relaxed {
+        puts $channel $net
+    }
+    close $channel
+    puts "route: trunk rule relaxed on [expr {[llength $relaxed] / 2}] nets"
+    write_guides $out/trunk.guide
+    set trunk_guides [align_trunk_guides [read_guides_by_net $out/trunk.guide] $undrawn_names]
+    if {"clock_spine" in $undrawn_names} {
+        dict set trunk_guides clock_spine [spine_guides clock_spine]
     }
 }
-set_routing_layers -signal $signal_layers -clock met4-met5
-utl::teeStringBegin
-global_route -congestion_iterations 100 -congestion_report_file $out/congestion_trunk.rpt -verbose
-set log [utl::teeStringEnd]
-foreach net $skipped {
-    $net clearSpecial
-}
-if {![regexp {Routed nets: (\d+)} $log -> routed] || $routed != [dict size $trunk_rules]} {
-    error "trunk pass routed [expr {[info exists routed] ? $routed : "no"}] nets, not the [dict size $trunk_rules] trunk nets"
-}
-set relaxed [regexp -all -inline -line {GRT-0273.*for net: (\S+)} $log]
-set channel [open $out/trunk_relaxed.rpt w]
-foreach {line net} $relaxed {
-    puts $channel $net
-}
-close $channel
-puts "route: trunk rule relaxed on [expr {[llength $relaxed] / 2}] nets"
-write_guides $out/trunk.guide
 
-set trunk_guides [align_trunk_guides [read_guides_by_net $out/trunk.guide] $trunk_nets]
-dict set trunk_guides clock_spine [spine_guides clock_spine]
+# Drawn nets keep no guides.
+set drawn_names [lmap net [dict keys $plans] {$net getName}]
 set channel [open $out/route.guide w]
 dict for {net lines} [read_guides_by_net $out/signal.guide] {
-    if {[dict exists $trunk_guides $net] && $net in $trunk_nets} {
+    if {$net in $drawn_names} {
+        continue
+    }
+    if {[dict exists $trunk_guides $net] && $net in $undrawn_names} {
         set lines [dict get $trunk_guides $net]
     }
     puts $channel "$net\n(\n[join $lines "\n"]\n)"
@@ -199,7 +239,7 @@ elapsed "trunk route"
 set route_options [list -output_drc $out/drc.rpt -verbose 1]
 set_routing_layers -signal met1-met5 -clock met4-met5
 file delete $out/drc.rpt
-set met5_blockages [close_met5 $trunk_rules]
+set met5_blockages [close_met5 $undrawn]
 puts "route: met5 closed to signal nets by [llength $met5_blockages] blockages"
 detailed_route {*}$route_options
 write_db $out/${top}_detailed.odb
@@ -297,8 +337,18 @@ elapsed "antenna rounds after detailed route: $rounds"
 # diodes (one tap net fell from 0.35 pF to 0.11 pF after the trim in r15),
 # and a second round trims what the first one's routes and antenna rounds
 # changed.
+#
+# A drawn net goes to routed wiring for the trim, so that extraction sees
+# it, and is held again for the reroute. A resized cell has its pins
+# elsewhere, so each drawn net on one is drawn again from its new pins
+# after legalization, in the room that the other drawn nets leave, and the
+# router moves any signal wire off the new shapes. A net that no longer
+# fits gets guides over its pins and goes to the router.
 set block [ord::get_db_block]
+set held 1
 for {set round 1} {$round <= 2} {incr round} {
+    release_trunk [dict keys $plans]
+    set held 0
     write_db $out/$top.odb
     set trim_log [exec openroad -exit -no_splash -threads $threads -log $out/trim_$round.log \
         [file join [file dirname [info script]] route_trim.tcl] 2>@1]
@@ -309,6 +359,26 @@ for {set round 1} {$round <= 2} {incr round} {
     if {![llength $resized]} {
         break
     }
+
+    set redraw {}
+    foreach {name master} $resized {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $plans $net]} {
+                dict set redraw $net 1
+            }
+        }
+    }
+    foreach net [dict keys $redraw] {
+        forget_trunk_net $net
+        dict unset plans $net
+    }
+    hold_trunk $plans
+    foreach net [dict keys $redraw] {
+        odb::dbWire_destroy [$net getWire]
+        $net setSpecial
+    }
+    set held 1
 
     set firm {}
     set kept [save_guides [routed_nets]]
@@ -330,11 +400,29 @@ for {set round 1} {$round <= 2} {incr round} {
     global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_trim.rpt
     lassign [restore_guides $kept] new_pins moved
     puts "route: trim round $round, [expr {[llength $resized] / 2}] cells resized, $moved pins moved, [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
+
+    set again [plan_trunk [dict keys $redraw]]
+    hold_trunk $again
+    set plans [dict merge $plans $again]
+    set routed_again {}
+    foreach net [dict keys $redraw] {
+        if {![dict exists $again $net]} {
+            $net clearSpecial
+            replace_guides $net [pin_box_guides $net]
+            lappend routed_again [$net getName]
+        }
+    }
+    puts "route: trim round $round, [dict size $again] of [dict size $redraw] drawn nets drawn again, left to the router: $routed_again"
     set_routing_layers -signal met1-met5 -clock met4-met5
     route_checked
     set rounds [antenna_rounds 2]
     elapsed "trim round $round, antenna rounds after it: $rounds"
 }
+
+if {$held} {
+    release_trunk [dict keys $plans]
+}
+puts "route: [dict size $plans] of [dict size $trunk_rules] trunk nets drawn"
 
 open_met5 $met5_blockages
 check_antennas -report_file $out/antenna.rpt

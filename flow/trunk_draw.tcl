@@ -1,13 +1,14 @@
 # Clock trunk drawn by script, held as special wiring through signal routing
 
 # Drawing rules, in database units (1 nm)
-# Every trunk net runs on met5 in the centres of the gaps between the met5
-# supply straps, where one 3.2 um wire fits with its 3.2 um spacing, and on
-# met4 columns clear of the met4 supply straps. Each pin is reached by a
-# via stack from li1 to met3, a short met3 jog and a via up to its column.
-# Columns of one net stand 1.84 um apart, which keeps the trunk rule's
-# 0.6 um spacing between the 1.18 um met4 pads of two via4s side by side
-# and the 0.8 um via4 spacing. Two nets never have via4s side by side,
+# Every trunk net runs on met5 in the gaps between the met5 supply straps,
+# and on met4 columns clear of the met4 supply straps. A gap of 25.6 um
+# holds two 3.2 um tracks, each 3.2 um from its strap, with 12.8 um between
+# them. A narrower gap holds one track on its centre line. Each pin is
+# reached by a via stack from li1 to met3, a short met3 jog and a via up to
+# its column. Columns of one net stand 1.84 um apart, which keeps the trunk
+# rule's 0.6 um spacing between the 1.18 um met4 pads of two via4s side by
+# side and the 0.8 um via4 spacing. Two nets never have via4s side by side,
 # because they never share a met5 span, so their columns need only 1.5 um,
 # a via4 pad's half width, the spacing and a wire's half width. A column
 # keeps 1.2 um from a strap edge for the same reason.
@@ -25,11 +26,14 @@ namespace eval trunk_draw {
     variable bucket 5000
     variable rib_columns {}
     variable rib_spacing 9200
+    variable drop_per_gate 175
+    variable via4_per_gate 6.5
+    variable gate_areas {}
 }
 
 # Obstacles
-# met4 straps as rects by x bucket, macro boxes, and the met5 gap centres,
-# which go on at the strap pitch into the die margins outside the grid.
+# met4 straps as rects by x bucket, macro boxes, and the met5 tracks, which
+# go on at the strap pitch into the die margins outside the grid.
 proc trunk_obstacles {} {
     variable trunk_draw::bucket
     set block [ord::get_db_block]
@@ -71,23 +75,32 @@ proc trunk_obstacles {} {
     for {set y [expr {[lindex $centres end] + $pitch}]} {$y + $half <= [$die yMax]} {incr y $pitch} {
         lappend gaps $y
     }
+    set gap_width [expr {$pitch - ([lindex $straps 0 1] - [lindex $straps 0 0])}]
+    set offsets 0
+    if {$gap_width >= 2 * [$rule getWidth] + 3 * [$rule getSpacing]} {
+        set offset [expr {$gap_width / 2 - $half}]
+        set offsets [list -$offset $offset]
+    }
     set trunk_draw::gaps {}
-    foreach y [lsort -integer $gaps] {
-        set clear 1
-        foreach strap $straps {
-            if {[lindex $strap 0] < $y + $half && [lindex $strap 1] > $y - $half} {
-                set clear 0
-                break
+    foreach centre [lsort -integer $gaps] {
+        foreach offset $offsets {
+            set y [expr {$centre + $offset}]
+            set clear [expr {$y - $half >= [$die yMin] && $y + $half <= [$die yMax]}]
+            foreach strap $straps {
+                if {[lindex $strap 0] < $y + $half && [lindex $strap 1] > $y - $half} {
+                    set clear 0
+                    break
+                }
             }
-        }
-        if {$clear} {
-            lappend trunk_draw::gaps $y
+            if {$clear} {
+                lappend trunk_draw::gaps $y
+            }
         }
     }
     set trunk_draw::met3 {}
     set trunk_draw::met4 {}
     set trunk_draw::met5 {}
-    puts "trunk draw: [llength $trunk_draw::gaps] met5 gaps, [llength $trunk_draw::macros] macros"
+    puts "trunk draw: [llength $trunk_draw::gaps] met5 tracks in gaps of [expr {$gap_width / 1000.0}] um, [llength $trunk_draw::macros] macros"
 }
 
 # Distance in x from a point to the nearest met4 strap edge over a span of
@@ -270,19 +283,39 @@ proc access_points {iterm} {
     return [list $layer $points]
 }
 
-# Terminals of a net: {name kind layer points}, the driver first. A block
-# pin on the die edge is reached 0.3 um inside the die, so that the met4
-# end stays on the die.
+# Gate area of an input pin in square microns, from the cell library's
+# LEF, read once
+proc gate_area {iterm} {
+    if {![dict size $trunk_draw::gate_areas]} {
+        set channel [open $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef]
+        set macro ""
+        set pin ""
+        foreach line [split [read $channel] "\n"] {
+            regexp {^MACRO (\S+)} $line -> macro
+            regexp {^\s+PIN (\S+)} $line -> pin
+            if {[regexp {ANTENNAGATEAREA ([0-9.]+)} $line -> area]} {
+                dict set trunk_draw::gate_areas $macro/$pin $area
+            }
+        }
+        close $channel
+    }
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    return [expr {[dict exists $trunk_draw::gate_areas $key] ? [dict get $trunk_draw::gate_areas $key] : 0.2}]
+}
+
+# Terminals of a net: {name kind layer points gate}, the driver first, with
+# the gate area of a load and none for the driver, whose diffusion protects
+# the wires joined to it. A block pin on the die edge is reached 0.3 um
+# inside the die, so that the met4 end stays on the die.
 proc trunk_terminals {net} {
     set drivers {}
     set loads {}
     foreach iterm [$net getITerms] {
         set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        set terminal [list $name iterm {*}[access_points $iterm]]
         if {[$iterm isOutputSignal]} {
-            lappend drivers $terminal
+            lappend drivers [list $name iterm {*}[access_points $iterm] {}]
         } else {
-            lappend loads $terminal
+            lappend loads [list $name iterm {*}[access_points $iterm] [gate_area $iterm]]
         }
     }
     foreach bterm [$net getBTerms] {
@@ -291,7 +324,7 @@ proc trunk_terminals {net} {
             set die [[ord::get_db_block] getDieArea]
             set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$die yMin] + 300), [$die yMax] - 300)}]
             set point [list [expr {([$box xMin] + [$box xMax]) / 2}] $y]
-            set terminal [list [$bterm getName] bterm [[$box getTechLayer] getName] [list $point]]
+            set terminal [list [$bterm getName] bterm [[$box getTechLayer] getName] [list $point] {}]
             if {[$bterm getIoType] eq "INPUT"} {
                 lappend drivers $terminal
             } else {
@@ -676,16 +709,56 @@ proc place_on_trunk {spine_name} {
     return $placed
 }
 
+# Rib columns go with their nets into the database, where the route stage
+# finds them again.
+proc save_rib_columns {} {
+    dict for {net x} $trunk_draw::rib_columns {
+        set property [odb::dbIntProperty_find $net trunk_column]
+        if {$property eq "NULL"} {
+            odb::dbIntProperty_create $net trunk_column $x
+        } else {
+            $property setValue $x
+        }
+    }
+}
+
+proc load_rib_columns {nets} {
+    set trunk_draw::rib_columns {}
+    foreach net $nets {
+        set property [odb::dbIntProperty_find $net trunk_column]
+        if {$property ne "NULL"} {
+            dict set trunk_draw::rib_columns $net [$property getValue]
+        }
+    }
+    return [dict size $trunk_draw::rib_columns]
+}
+
+# Occupancy of a net that is drawn again
+proc forget_trunk_net {net} {
+    foreach layer {met3 met4 met5} {
+        dict for {key entries} [set trunk_draw::$layer] {
+            dict set trunk_draw::$layer $key [lsearch -all -inline -exact -not -index end $entries $net]
+        }
+    }
+}
+
 # Access to a column
 # Chooses the access point and column of a terminal for a met4 run from the
 # pin's row to y (or none, for an empty y), the shortest jog first, and
 # occupies them. Rejected options are counted by cause for the report.
+# A load's met4 drop has no diffusion on it until met5 joins it to the
+# driver, and the kit allows 400 times the gate area in side area. With the
+# 30% margin of the antenna repair and the 0.8 um met4 thickness, a drop may
+# run 175 um per square micron of gate (34 um to a clkbuf_1). A longer one
+# is refused here, so the net takes a nearer gap or goes to the router,
+# whose diodes cover it.
 proc reach_column {terminal y net {column {}} {avoid {}}} {
     variable trunk_draw::jog_reach
     variable trunk_draw::jog_step
     variable trunk_draw::jog_least
     variable trunk_draw::strap_clearance
-    lassign $terminal name kind layer points
+    variable trunk_draw::drop_per_gate
+    lassign $terminal name kind layer points gate
     set options {}
     foreach point $points {
         lassign $point px py
@@ -720,6 +793,10 @@ proc reach_column {terminal y net {column {}} {avoid {}}} {
         set half [expr {max(0, ($jog_least - $offset) / 2) + 350}]
         set left [expr {min($px, $x) - $half}]
         set right [expr {max($px, $x) + $half}]
+        if {$gate ne "" && $y2 - $y1 > $drop_per_gate * $gate * 1000} {
+            dict incr trunk_draw::reasons antenna
+            continue
+        }
         if {[strap_distance $x $x $y1 $y2] < $strap_clearance} {
             dict incr trunk_draw::reasons strap
             continue
@@ -793,6 +870,22 @@ proc median {values} {
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
+# A net from a block pin has no diffusion anywhere in the block, so all of
+# its drawn wire counts against its gates. Met5 is 1.5 times as thick as
+# met4, so the drop bound is taken at two thirds.
+proc port_net_clear {plan terminals} {
+    if {[lindex $terminals 0 1] ne "bterm"} {
+        return 1
+    }
+    set gate 0.0
+    foreach terminal [lrange $terminals 1 end] {
+        if {[lindex $terminal 4] ne ""} {
+            set gate [expr {$gate + [lindex $terminal 4]}]
+        }
+    }
+    expr {[plan_length $plan] <= $trunk_draw::drop_per_gate * $gate * 1000 * 2 / 3}
+}
+
 # Comb on one gap: a met5 span with a met4 drop to every pin
 proc plan_comb {net terminals} {
     set ys [lmap terminal $terminals {lindex $terminal 3 0 1}]
@@ -818,6 +911,11 @@ proc plan_comb {net terminals} {
             set plan [list drops $drops spans [list [list $gap $left $right]] trunk {} head 0]
             if {[plan_length $plan] > [length_bound $terminals]} {
                 if {$trunk_draw::failure eq ""} {set trunk_draw::failure "a comb too long"}
+                release_attempt $net
+                break
+            }
+            if {![port_net_clear $plan $terminals]} {
+                if {$trunk_draw::failure eq ""} {set trunk_draw::failure "a port net over the antenna ratio"}
                 release_attempt $net
                 break
             }
@@ -861,6 +959,10 @@ proc rib_columns {terminals} {
     return [lmap item [lrange [lsort -integer -index 1 $costs] 0 23] {lindex $item 0}]
 }
 
+# A column off the driver carries the loads stacked on it with no diffusion
+# until met5 reaches it, so it is held to the drop bound over their gates,
+# and its via4s to the kit's 6 times the gate area (4.2 with the margin, at
+# 0.64 um2 a cut).
 proc plan_rib {net terminals} {
     set driver [lindex $terminals 0]
     set centre [lindex $driver 3 0 0]
@@ -882,12 +984,19 @@ proc plan_rib {net terminals} {
         set spans {}
         set failed 0
         set direct_ys {}
+        set island_gate [expr {$direct ? "" : 0.0}]
         foreach terminal [expr {$direct ? [lrange $terminals 1 end] : $terminals}] {
             set placed 0
             set drop [reach_column $terminal {} $net $column]
             if {$drop ne ""} {
                 lappend drops $drop
                 lappend direct_ys [lindex $drop 3]
+                set gate [lindex $terminal 4]
+                if {$gate eq ""} {
+                    set island_gate ""
+                } elseif {$island_gate ne ""} {
+                    set island_gate [expr {$island_gate + $gate}]
+                }
                 continue
             }
             foreach gap [nearest_gaps [lindex $terminal 3 0 1]] {
@@ -934,6 +1043,10 @@ proc plan_rib {net terminals} {
             if {!$direct || $head ne ""} {
                 if {[plan_length $plan] > [length_bound $terminals]} {
                     if {$trunk_draw::failure eq ""} {set trunk_draw::failure "a rib too long"}
+                } elseif {$island_gate ne "" && ($top - $bottom > $trunk_draw::drop_per_gate * $island_gate * 1000 || [dict size $spans] > $trunk_draw::via4_per_gate * $island_gate)} {
+                    if {$trunk_draw::failure eq ""} {set trunk_draw::failure "a rib column over the antenna ratio"}
+                } elseif {![port_net_clear $plan $terminals]} {
+                    if {$trunk_draw::failure eq ""} {set trunk_draw::failure "a port net over the antenna ratio"}
                 } elseif {[column_free $column $bottom $top $net] && [trunk_clear $column $bottom $top]} {
                     occupy_column $column $bottom $top $net
                     foreach span $span_list {
@@ -986,6 +1099,22 @@ proc release_last {net drop} {
 proc plan_trunk {trunk_nets {first {}}} {
     set nets_by_size {}
     set failed {}
+
+    # Rib heads
+    # A rib's column must meet its spine tap's output pin within a jog, so it
+    # is taken there before the spine, whose drops then step round it.
+    set trunk_draw::touched {}
+    dict for {net column} $trunk_draw::rib_columns {
+        set driver [$net getFirstOutput]
+        if {$net ni $trunk_nets || $driver eq "NULL"} {
+            continue
+        }
+        set ys [lmap point [lindex [access_points $driver] 1] {lindex $point 1}]
+        if {[llength $ys]} {
+            occupy_column $column [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] $net
+        }
+    }
+
     foreach net $trunk_nets {
         set terminals [trunk_terminals $net]
         if {[lsearch -exact -index 3 $terminals {}] >= 0} {
