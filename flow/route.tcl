@@ -401,7 +401,7 @@ for {set round 1} {$round <= 2} {incr round} {
     lassign [restore_guides $kept] new_pins moved
     puts "route: trim round $round, [expr {[llength $resized] / 2}] cells resized, $moved pins moved, [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
 
-    set again [plan_trunk [dict keys $redraw]]
+    set again [plan_trunk [dict keys $redraw] {clock_spine clock_trunk}]
     hold_trunk $again
     set plans [dict merge $plans $again]
     set routed_again {}
