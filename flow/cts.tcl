@@ -296,6 +296,10 @@ set ndr_nets [clock_trunk_nets]
 # The spine and rib taps go onto the wires that the route stage draws
 # (flow/trunk_draw.tcl), once their sizes are final, and any other trunk
 # cell with a pin under a met4 strap moves to a free site clear of it.
+# Every cell on a trunk net is then made firm, because the route stage's
+# repair legalizes before the drawing. In the first try it moved leaf and
+# matching buffers back under the straps, and 13 more nets went to the
+# router.
 source [file join [file dirname [info script]] trunk_route.tcl]
 source [file join [file dirname [info script]] trunk_draw.tcl]
 trunk_obstacles
@@ -303,6 +307,14 @@ set on_wires [place_on_trunk clock_spine]
 detailed_placement
 set cleared [place_clear_of_straps $ndr_nets $on_wires]
 check_placement -verbose
+foreach net $ndr_nets {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
 save_rib_columns
 puts "cts: [llength $on_wires] cells on the spine and ribs, [llength $cleared] moved clear of the straps"
 
