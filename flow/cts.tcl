@@ -303,7 +303,10 @@ set ndr_nets [clock_trunk_nets]
 source [file join [file dirname [info script]] trunk_route.tcl]
 source [file join [file dirname [info script]] trunk_draw.tcl]
 trunk_obstacles
-set on_wires [place_on_trunk clock_spine]
+set on_wires {}
+foreach spine {clock_spine_west clock_spine} {
+    lappend on_wires {*}[place_on_trunk $spine]
+}
 detailed_placement
 set cleared [place_clear_of_straps $ndr_nets $on_wires]
 check_placement -verbose

@@ -148,7 +148,7 @@ elapsed "antenna repair"
 set removed [remove_trunk_diodes [dict keys $trunk_rules]]
 trunk_obstacles
 puts "route: [load_rib_columns [dict keys $trunk_rules]] rib columns from the clock stage, $removed diodes taken off trunk nets"
-set plans [plan_trunk [dict keys $trunk_rules] {clock_spine clock_trunk}]
+set plans [plan_trunk [dict keys $trunk_rules] {clock_spine_west clock_spine clock_trunk}]
 hold_trunk $plans
 set anchored 0
 dict for {net plan} $plans {
@@ -209,8 +209,10 @@ if {[dict size $undrawn]} {
     puts "route: trunk rule relaxed on [expr {[llength $relaxed] / 2}] nets"
     write_guides $out/trunk.guide
     set trunk_guides [align_trunk_guides [read_guides_by_net $out/trunk.guide] $undrawn_names]
-    if {"clock_spine" in $undrawn_names} {
-        dict set trunk_guides clock_spine [spine_guides clock_spine]
+    foreach spine {clock_spine_west clock_spine} {
+        if {$spine in $undrawn_names} {
+            dict set trunk_guides $spine [spine_guides $spine]
+        }
     }
 }
 
@@ -401,7 +403,7 @@ for {set round 1} {$round <= 2} {incr round} {
     lassign [restore_guides $kept] new_pins moved
     puts "route: trim round $round, [expr {[llength $resized] / 2}] cells resized, $moved pins moved, [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
 
-    set again [plan_trunk [dict keys $redraw] {clock_spine clock_trunk}]
+    set again [plan_trunk [dict keys $redraw] {clock_spine_west clock_spine clock_trunk}]
     hold_trunk $again
     set plans [dict merge $plans $again]
     set routed_again {}
