@@ -1100,16 +1100,19 @@ proc plan_trunk {trunk_nets {first {}}} {
     set nets_by_size {}
     set failed {}
 
-    # Rib heads
+    # Rib columns
     # A rib's column must meet its spine tap's output pin within a jog, so it
-    # is taken there before the spine, whose drops then step round it.
+    # is taken from there to its furthest rib tap before the spine and riser,
+    # whose drops then step round it.
     set trunk_draw::touched {}
     dict for {net column} $trunk_draw::rib_columns {
-        set driver [$net getFirstOutput]
-        if {$net ni $trunk_nets || $driver eq "NULL"} {
+        if {$net ni $trunk_nets} {
             continue
         }
-        set ys [lmap point [lindex [access_points $driver] 1] {lindex $point 1}]
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lappend ys {*}[lmap point [lindex [access_points $iterm] 1] {lindex $point 1}]
+        }
         if {[llength $ys]} {
             occupy_column $column [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] $net
         }
