@@ -292,6 +292,17 @@ reports after the stage, macros included, and utilization is over the core.
      - 0
      - 0
      - SIGNOFF FAIL: electrical, record; databases equal r27's; 7,459 s
+   * - r29
+     - trunk drawn and held in the route stage, taps placed on the wires in
+       the clock stage, two met5 tracks a gap
+     - route, first detailed route (stage killed in the trim)
+     - 0 (+1.23)
+     - 0
+     - +0.08 (fast, no trim or ECO)
+     - 0
+     - 0
+     - 218 of 252 trunk nets drawn, 35 of 2,358 segments off the rule,
+       all in nets left to the router; skew 1.108 ns before trim
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
@@ -304,8 +315,8 @@ r16_trim_after_antennas.rst, r17_trunk_guides_kept.rst,
 r18_eco_met5_nets.rst, r19_trunk_alone.rst, r20_route_repeat.rst,
 r21_met5_closed.rst, r22_guides_kept.rst,
 r23_met5_closed_guides_kept.rst, r24_eco_forced_buffer.rst,
-r25_drawn_trunk.rst, r26_views_readback.rst, r27_outline.rst and
-r28_release.rst. The
+r25_drawn_trunk.rst, r26_views_readback.rst, r27_outline.rst,
+r28_release.rst and r29_drawn_trunk_flow.rst. The
 r10 figures are at global route, flush rows first.
 
 ``runs/signoff.csv`` holds the main figures of r12, and those of r14 and
