@@ -47,11 +47,15 @@ proc read_libraries {} {
 }
 
 # Kit cells that synthesis and repair must not use
-proc set_kit_dont_use {} {
+proc kit_dont_use {} {
     set channel [open $::env(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells]
     set cells [string trim [read $channel]]
     close $channel
-    set_dont_use [concat $cells sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1]
+    return [concat $cells sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1]
+}
+
+proc set_kit_dont_use {} {
+    set_dont_use [kit_dont_use]
 }
 
 # Reads an SDC and stops on any name that matches nothing, which OpenSTA

@@ -154,6 +154,7 @@ if {$force} {
     # Transition and load left over
     # The driver of each pin still over its limit is sized up one step in
     # its family, since repair_design would rebuffer far too much (above).
+    # Sizes that the kit bars are skipped (r31 had chosen buf_16).
     utl::redirectStringBegin
     report_check_types -max_slew -max_capacitance -violators
     set log [utl::redirectStringEnd]
@@ -167,12 +168,13 @@ if {$force} {
             dict set drivers [get_full_name [get_cells -of_objects $driver]] $name
         }
     }
+    set barred [kit_dont_use]
     dict for {name pin} $drivers {
         set master [get_name [get_property [get_cells $name] liberty_cell]]
         set larger ""
         if {[regexp {^(.*_)(\d+)$} $master -> family size]} {
             foreach step {2 3 4 6 8 12 16} {
-                if {$step > $size && [llength [get_lib_cells -quiet */$family$step]]} {
+                if {$step > $size && [llength [get_lib_cells -quiet */$family$step]] && $family$step ni $barred} {
                     set larger $family$step
                     break
                 }

@@ -160,12 +160,14 @@ foreach pass {1 2} {
 # going over 0.6 ns, or its largest size where none does. The 0.15 ns left
 # covers the diodes and the reroutes of the last antenna round. Repair also
 # puts clkbuf cells on long data nets (two were left over 0.6 ns in r16).
+# The kit bars buf_16, so buffers take clkbuf_16 as their last step. In r31
+# a buf_12 left an SRAM address pin at 0.755 ns.
 set data_slew_high 0.6e-9
 set data_slew_target 0.55e-9
 set families {
-    sky130_fd_sc_hd__buf {2 4 6 8 12}
-    sky130_fd_sc_hd__inv {2 4 6 8 12}
-    sky130_fd_sc_hd__clkbuf {2 4 8 16}
+    sky130_fd_sc_hd__buf {buf_2 buf_4 buf_6 buf_8 buf_12 clkbuf_16}
+    sky130_fd_sc_hd__inv {inv_2 inv_4 inv_6 inv_8 inv_12 inv_16}
+    sky130_fd_sc_hd__clkbuf {clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
 }
 
 proc net_vertices {net} {
@@ -225,14 +227,14 @@ foreach {name entry} $drivers {
     set chosen {}
     set fallback {}
     foreach size [dict get $families $family] {
-        replace_cell [get_cells $name] [lindex [get_lib_cells */${family}_$size] 0]
+        replace_cell [get_cells $name] [lindex [get_lib_cells */sky130_fd_sc_hd__$size] 0]
         refresh $all
         set output_slew [worst_slew $output_vertices]
         set input_slew [worst_slew $input_vertices]
         if {$input_slew <= $input_limit} {
-            set fallback ${family}_$size
+            set fallback sky130_fd_sc_hd__$size
             if {$output_slew <= $data_slew_target} {
-                set chosen ${family}_$size
+                set chosen sky130_fd_sc_hd__$size
                 break
             }
         }
