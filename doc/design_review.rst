@@ -252,7 +252,9 @@ column covers the finding. Bench runs are those of ``tb/nagoya_bps_tb.sv``
        0.492 ns with a 345 fF spine, 8 fF short of the limit.
      - target
      - Figures corrected, and the spine load budgeted below about 340 fF
-       or split between two repeaters.
+       or split between two repeaters. The split did not serve (r30): the
+       routed trunk carries about 0.23 fF/um, so one of the three drivers
+       stays over 0.4 pF.
      - ``make clock_latency_routed`` (R16's transition check)
    * - R18
      - The block's 1.0% share of the IR-drop limit is a design goal that
@@ -319,8 +321,8 @@ not through the planes. The exact-pair check turns itself on again at 2 or
 3 candidates.
 
 The table below gives each finding's test or run on the routed block of
-r28 (runs/r28_release.rst), ``make signoff`` from a clean checkout of
-``64ee947``, unless another run is named.
+r31 (runs/r31_release_candidate.rst), ``make signoff`` from a clean
+checkout of ``52ff48b``, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -341,17 +343,19 @@ r28 (runs/r28_release.rst), ``make signoff`` from a clean checkout of
      - pass: seven macros, 60 um apart, 46.0% starting utilization
      - ``make check_floorplan``
    * - DR8, R16, R17
-     - insertion delay 3.395 ns and skew 0.485 ns over every sink at the
+     - insertion delay 3.397 ns and skew 0.518 ns over every sink at the
        slow corner with aging and extracted parasitics, at most six stages;
-       **miss**: 18 clock pins over 0.5 ns, 0.547 ns at the spine taps
+       **miss**: 18 clock pins over 0.5 ns, 0.540 ns at the spine taps
+       (0.510 ns with the spine cut in two, r30)
      - ``make clock_latency_routed``
    * - DR9
-     - no t9 or t10 path at one candidate; setup met by +0.884 ns
+     - no t9 or t10 path at one candidate; setup met by +0.628 ns
      - sign-off ``slack``
    * - DR10, R9
-     - **miss**: 213 of 3,790 trunk segments off met4 and met5; the
-       router's check is clean. The drawn trunk was tried on a testbed
-       (r25) and is not in the flow.
+     - **miss**: 209 of 3,716 trunk segments off met4 and met5; the
+       router's check is clean. The drawn trunk left 35 of 2,358 at its
+       first detailed route in the flow's route stage (r29), which then
+       failed in the trim's redraw, so it is not in the flow.
      - ``make clock_routes``, sign-off ``routing``
    * - R1, R2, R4, R5
      - pass
@@ -362,22 +366,27 @@ r28 (runs/r28_release.rst), ``make signoff`` from a clean checkout of
        with the grade
      - ``make check_grade``, sign-off
    * - R6
-     - **miss**: one SRAM read-data output at 28.49 fF against 27.56 fF,
-       which the ECO session read under the limit; an ECO buffer round at
-       the SRAM pins was dropped (r27)
+     - pass: every SRAM read-data load within its limit, with the pins
+       held to 60% in the flow's view (r28 had one at 28.49 fF);
+       **miss**: one SRAM address pin at 0.755 ns against 0.75 ns
      - sign-off ``electrical``
    * - R7
-     - pass: no PDN-0110 in the power grid log; ``grid`` and ``ir`` pass
-     - r28
+     - **miss** on this finding's own test: r31's power grid log has 30
+       PDN-0110 warnings on VGND, 24 ties from met4 to met5 at
+       y = 1,073 um and 6 from met1 to met4 at y = 655 um, where the
+       shapes overlap by 0.42 um and 0.02 um. Sign-off ``grid`` and ``ir``
+       pass. The floorplan and grid are r28's, so r28's row, which said
+       pass, was wrong. The cause was not traced.
+     - r31, ``build/pdn/pdn.log``
    * - R8, R23
-     - pass: die 4.521 mm2 (goal at most 4.60 mm2), aspect 1.496, 46.0%
+     - pass: die 4.520 mm2 (goal at most 4.60 mm2), aspect 1.496, 46.0%
        starting utilization over the core (44.0% over the die)
      - sign-off ``goals``, ``make check_floorplan``
    * - R10, R18
-     - pass: 0.45% on VPWR and 0.43% on VGND, within the 1.0% share
+     - pass: 0.447% on VPWR and 0.431% on VGND, within the 1.0% share
      - sign-off ``ir``
    * - R11
-     - pass: 27,530 cells in the flat netlist; the bench's weight step
+     - pass: 27,523 cells in the flat netlist; the bench's weight step
        passes
      - synthesis, bench run ``ring``
    * - R12, R24
@@ -385,13 +394,13 @@ r28 (runs/r28_release.rst), ``make signoff`` from a clean checkout of
        in r28 the ECO stage took hold from -0.019 ns to +0.050 ns
      - r24, r28
    * - R13
-     - r28 is ``make signoff`` from a clean checkout of the release commit
+     - r31 is ``make signoff`` from a clean checkout of the release commit
        that the README names
-     - r28
+     - r31
    * - R14
-     - open: r28's record holds the worst slacks and the first path of
-       each report, not the worst path of each mode
-     - r28
+     - pass: r31's record holds the worst setup path of each mode and the
+       worst hold path as sign-off printed them
+     - r31
    * - R15
      - open until the drawn trunk is in the flow
      -

@@ -10,15 +10,14 @@ team needs to place, supply, clock and time it. Port behaviour is in
 doc/interface.rst.
 
 The block is **not signed off**. The misses are listed under Known misses
-below. The release run is r28, ``make signoff`` from a clean checkout of
-commit ``64ee947``. The pins, clock arrivals, abstract, scan chains and
-clock-route figures here were measured on r28's final database and views.
-r28's sign-off was still running when these notes were written. Its
-electrical and IR drop checks had reported, with the same figures as the
-sign-off of r27, the preview of r28, and the power and slack figures here
-are r27's. r27 built the same routed database and the same ECO round. Its
-final netlist, abstract, timing model, SPEF and GDS equal r28's apart from
-date stamps, and its clock arrivals and pins measure exactly as r28's.
+below. The release run is r31, ``make signoff`` from a clean checkout of
+commit ``52ff48b`` (release 1.1). Pins, outline, supply and scan chains are
+the same as in r28, the run of release 1.0, and the tables below that name
+r28 were measured there. r31 changed the routed block only through SRAM
+read buffers and repair, and its own figures are given where they are
+known. At ss its ``core_clk`` arrivals run from 2.879 to 3.397 ns (skew
+0.518 ns) and sign-off's mean arrival is 2.896 ns, against 2.900 ns in r28.
+The ff arrivals were not measured again.
 
 Hand-off views
 --------------
@@ -272,9 +271,7 @@ to one period of the synchronizer's clock.
 Known misses
 ------------
 
-r27's sign-off of the same database gave SIGNOFF FAIL, and r28's had
-already failed ``electrical`` when these notes were written. These misses
-matter to the parent:
+r31's sign-off gave SIGNOFF FAIL. These misses matter to the parent:
 
 .. list-table::
    :header-rows: 1
@@ -282,28 +279,24 @@ matter to the parent:
    * - Miss
      - Figure
      - Effect on integration
-   * - SRAM read-data output ``u_solver_mem.u_level_table.u_macro/dout0[20]``
-       over its load limit (sign-off ``electrical``)
-     - 28.49 fF against 27.56 fF, 3 % over (r28)
-     - Inside the block, on a read path of the level table. The pin drives
-       more than its Liberty view allows, so the delay on that output is
-       less certain than elsewhere.
+   * - SRAM address pin ``u_backend.u_plane_buffer.u_plane3.u_macro/addr1[1]``
+       over the 0.75 ns transition limit (sign-off ``electrical``)
+     - 0.755 ns (r31)
+     - Inside the block, on the read address of one plane buffer. The SRAM
+       samples a slightly slower edge than its view is checked at.
    * - Clock trunk segments off met4 and met5 (``make clock_routes``)
-     - 213 of 3,790, 2.85 mm of them on met3, 1.30 mm on met1, 0.19 mm on
-       met2 (r28)
+     - 209 of 3,716 (r31)
      - The trunk rule is not met on those short hops. They are in the
        extracted parasitics, so the arrivals above include them.
    * - Clock pins over the grade's 0.5 ns transition
        (``make clock_latency_routed``)
-     - 18 pins at the spine taps (``clock_spine_tap_*``), 0.547 ns (r28)
+     - 18 pins at the spine taps (``clock_spine_tap_*``), 0.540 ns (r31)
      - Inside the block's clock tree, below the spine. The arrivals above
        are measured with these slews.
 
-r27's ``record`` check failed as well, because ``runs/signoff.csv`` still
-holds figures from before the die and the weight table were cut. It
-compares figures with that record and says nothing about the layout. Every
-other check passed, among them setup (+0.884 ns) and hold (+0.050 ns) over
-both modes and every corner, routing, DRC, LVS, antennas and IR drop.
+Every other check passed, among them setup (+0.628 ns) and hold
+(+0.038 ns) over both modes and every corner, every load limit, routing,
+DRC, LVS, antennas and IR drop.
 
 Estimates and open points
 -------------------------
@@ -325,16 +318,17 @@ These figures are estimates:
 * The model has one clock-to-output value, the late one, and uses it for
   hold too. Hold at the block's outputs therefore reads 0.26 to 0.72 ns
   better in the parent than it is (r26, on r23's views). Take hold at the
-  outputs from the block's sign-off, which meets hold with +0.050 ns or
-  more at every corner.
+  outputs from the block's sign-off, which meets hold with +0.038 ns or
+  more at every corner in r31.
 
 These were not checked:
 
 * There is no fast-corner model, so the parent cannot check hold across the
   boundary at ff with the views. Only the block's own sign-off covers it.
-* The comparison of model and sign-off at each interface (r26) was not
-  repeated on r28's views, so the 0.07 ns and 0.26 to 0.72 ns above are
-  r23's.
+* The setup comparison of model and sign-off at each interface was
+  repeated on r31's views (runs/r31_release_candidate.rst), with
+  residuals of 0.1 ns or less. The hold comparison was not, so the 0.26 to
+  0.72 ns above are r23's.
 * The abstract has not been compared with the GDS by an LVS or DRC run of a
   parent, and it gives no partial metal areas for the antenna rule (only
   the gate and diffusion areas on each pin, which r26 checked on r23's

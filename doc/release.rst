@@ -1,13 +1,14 @@
-Nagoya-BPS release 1.0
+Nagoya-BPS release 1.1
 ======================
 
-Release 1.0 of ``nagoya_bps`` is commit ``64ee947``. It is the flat
+Release 1.1 of ``nagoya_bps`` is commit ``52ff48b``. It is the flat
 sky130hd block with seven SRAM macros at 75 MHz under the long-life grade,
 taken from RTL to GDS and hand-off views by ``make``, and it is **not
-signed off**. Its ``make signoff`` from a clean checkout is run r28
-(runs/r28_release.rst), which gave SIGNOFF FAIL. The misses are listed
-below and in ``signoff/pending``, and the release goes on from this routed
-database as the best that the flow has built.
+signed off**. Its ``make signoff`` from a clean checkout is run r31
+(runs/r31_release_candidate.rst), which gave SIGNOFF FAIL. The misses are
+listed below, and the release goes on from this routed database as the
+best that the flow has built. It replaces release 1.0 (``64ee947``, r28),
+whose SRAM read-data load and ``record`` misses it closes.
 
 Contents
 --------
@@ -38,31 +39,34 @@ release commit:
 
 .. code-block:: sh
 
-   git checkout 64ee947
+   git checkout 52ff48b
    make views          # every stage to the final database, then the views
 
 Sign-off
 --------
 
-r28 gave SIGNOFF FAIL with 27 checks passed and two failed, ``electrical``
-and ``record``. Setup is met by +0.884 ns and hold by +0.050 ns over both
-modes and every corner, the die is 4.521 mm2 against the 4.60 mm2 goal, and
-static IR drop is 0.45% of the supply, within the block's 1.0% share of
+r31 gave SIGNOFF FAIL with 27 checks passed and two failed. ``electrical``
+failed on one SRAM address pin, ``u_plane3`` ``addr1[1]``, at 0.755 ns
+against the 0.75 ns transition limit. ``electrical`` and ``record`` also
+failed on two pending rows under which nothing failed any more (the SRAM
+load and the reference figures, both cleared by r31), and those rows were
+then removed. Setup is met by +0.628 ns and hold by +0.038 ns over both
+modes and every corner, the die is 4.520 mm2 against the 4.60 mm2 goal, and
+static IR drop is 0.447% of the supply, within the block's 1.0% share of
 the 2.5% limit. Routing, DRC, LVS and antennas are clean.
+``runs/signoff.csv`` holds r31's figures.
 
 Known misses
 ~~~~~~~~~~~~
 
-* One SRAM read-data output, ``u_level_table`` ``dout0[20]``, drives
-  28.49 fF against its 27.56 fF limit (sign-off ``electrical``).
-* 213 of 3,790 clock trunk segments are off met4 and met5, 2.85 mm of them
-  on met3 (``make clock_routes``). The acceptance item of the trunk rule
-  is therefore not met.
-* 18 clock pins on the spine reach 0.547 ns against the grade's 0.5 ns
+* ``u_plane3`` ``addr1[1]`` reaches 0.755 ns against 0.75 ns (sign-off
+  ``electrical``). The fix in ``4d5eb75`` (clkbuf_16 as the trim's last
+  step for a buffer) is not in this release.
+* 209 of 3,716 clock trunk segments are off met4 and met5
+  (``make clock_routes``). The acceptance item of the trunk rule is
+  therefore not met.
+* 18 clock pins on the spine reach 0.540 ns against the grade's 0.5 ns
   clock transition (``make clock_latency_routed``).
-* Sign-off's ``record`` compared r28 with reference figures from before
-  the weight table and outline changes, and ``runs/signoff.csv`` has not
-  been recorded again.
 
 Estimates
 ~~~~~~~~~

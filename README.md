@@ -8,77 +8,82 @@ line deep to the formatter's DRAM writer. It is one flat block, `nagoya_bps`,
 in sky130hd with seven sky130 SRAM macros, at 75 MHz under the long-life
 grade (ss, 1.60 V, 100 C, 6% aging on cell delays).
 
-<img src="runs/r28_final.png" alt="Final layout of r28, met2 to met5" width="480">
+<img src="runs/r31_final.png" alt="Final layout of r31, met2 to met5" width="480">
 
-**Release 1.0 is not signed off.** It is commit `64ee947`, and its
-`make signoff` from a clean checkout is run r28 (runs/r28_release.rst),
-which gave SIGNOFF FAIL. Four misses are open and stand in
-`signoff/pending` with their figures and causes: one SRAM read-data output
-3% over its load limit, the clock-route report's trunk segments off met4
-and met5, 18 clock pins over the grade's 0.5 ns transition on the clock
-spine, and sign-off's `record` check, whose reference figures in
-runs/signoff.csv predate the changes of this release and have not been
-recorded again yet. The release note is doc/release.rst.
+**Release 1.1 is not signed off.** It is commit `52ff48b`, and its
+`make signoff` from a clean checkout is run r31
+(runs/r31_release_candidate.rst). Sign-off gave SIGNOFF FAIL on one item,
+an SRAM address pin 5 ps over the 0.75 ns transition limit, and on two
+pending rows that r31 had already cleared. Two of the project's own checks
+fail as well, the clock-route report and the clock transition on the
+spine. Both stand in `signoff/pending` with their figures and the attempts
+made. Release 1.0 (`64ee947`, r28) is superseded. The release note is
+doc/release.rst.
 
 ## Targets and results
 
-Every figure is from r28, `make signoff` from a clean checkout of `64ee947`
+Every figure is from r31, `make signoff` from a clean checkout of `52ff48b`
 at 8 threads, at the slow corner with aging and extracted parasitics
 unless stated.
 
-| Target | Limit | Result (r28, `64ee947`) | Check |
+| Target | Limit | Result (r31, `52ff48b`) | Check |
 |---|---|---|---|
-| core_clk | 75 MHz (13.333 ns) | setup +0.884 ns, worst over both modes and three corners (SRAM paths are estimates, typical-only views) | sign-off `slack` |
-| Hold | 0.05 ns uncertainty | +0.050 ns, after the ECO stage's round | sign-off `slack` |
-| Transition, load | 0.75 ns, Liberty limits | **miss**: `u_level_table` `dout0[20]` drives 28.49 fF of its 27.56 fF; every transition met | sign-off `electrical` |
-| Clock transition | 0.5 ns at ss; 150 ps at tt | **miss**: 18 pins over 0.5 ns, 0.547 ns at the spine taps; 150 ps at tt met | `make clock_latency_routed`; sign-off `clocks` |
+| core_clk | 75 MHz (13.333 ns) | setup +0.628 ns, worst over both modes and three corners (SRAM paths are estimates, typical-only views) | sign-off `slack` |
+| Hold | 0.05 ns uncertainty | +0.038 ns | sign-off `slack` |
+| Transition, load | 0.75 ns, Liberty limits | **miss**: `u_plane3` `addr1[1]` at 0.755 ns; every load within its limit (the SRAM read-data load of r28 is closed) | sign-off `electrical` |
+| Clock transition | 0.5 ns at ss; 150 ps at tt | **miss**: 18 pins over 0.5 ns, 0.540 ns at the spine taps; 136 ps at tt | `make clock_latency_routed`; sign-off `clocks` |
 | Throughput | at least 1.98 pixels per cycle | 2.000 (bench workload run) | sign-off `goals` |
 | Latency, pixel to code pair | at most 11 cycles | 10 cycles on all 6,149 probed pairs | `make latency_probe` |
-| Size | about 35,000 cells, at most 70,000 | 27,530 in the flat netlist; 26,200 counted by sign-off | sign-off `size` |
+| Size | about 35,000 cells, at most 70,000 | 27,523 in the flat netlist; 26,200 counted by sign-off | sign-off `size` |
 | Starting utilization | 46% | 46.00% of the core | `make check_floorplan` |
-| Outline | 1.5:1 rectangle, die at most 4.60 mm2 | 2,600.84 x 1,738.08 um (1.496), 4.521 mm2 | sign-off `goals` |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.395 ns, skew 0.485 ns; at most six stages | `make clock_latency_routed` |
-| Static IR drop | 2.5% per rail (1.0% taken by the block) | 0.45% (8.05 mV) on VPWR, 0.43% on VGND | sign-off `ir` |
+| Outline | 1.5:1 rectangle, die at most 4.60 mm2 | 2,600.84 x 1,738.08 um (1.496), 4.520 mm2 | sign-off `goals` |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.397 ns, skew 0.518 ns; at most six stages | `make clock_latency_routed` |
+| Static IR drop | 2.5% per rail (1.0% taken by the block) | 0.447% (8.05 mV) on VPWR, 0.431% on VGND | sign-off `ir` |
 | Signal layers | met1 to met4 | met: no signal net above met4 | `make signal_layers` |
-| Clock trunk | met4 and met5, twice minimum width | **miss**: 213 of 3,790 trunk segments off met4 and met5 (2.85 mm on met3) | `make clock_routes` |
+| Clock trunk | met4 and met5, twice minimum width | **miss**: 209 of 3,716 trunk segments off met4 and met5 | `make clock_routes` |
 | Routing, DRC, LVS, antenna | clean | 0 router violations; DRC and LVS clean (SRAMs as black boxes, density not checked); antenna clean | sign-off |
 | Reset check | no unknown control output after reset | no unknown control output | `make fourstate_check` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors are equivalent at the specified clocks (doc/verification.rst) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.7% and 99.0% | sign-off `coverage` |
 | Scan shift | every chain | 9 chains pass on the final netlist | `make scan_shift_final` |
 | Gate-level simulation | every bench run | 20 of 20 on the synthesized and the final netlist | sign-off `gatesim` |
+| Power | estimate | 91.2 mW (61.3 mW in the SRAMs, from the specification's macro powers) | sign-off `power` |
 
 ## What is closed and what is open
 
-Closed in this release: the outline goal (the die is the core plus a pin
-margin), the IR-drop share (the met5 pitch comes from it), the weight table
-at one candidate (its storage is gone, 4,740 cells), hold margin (the ECO
-stage can now land a round while every other net is held, runs/r24 and
-r28), the hand-off views with an aged timing model (runs/r26), and signal
-layers.
+Closed since release 1.0: the SRAM read-data load (the flow's SRAM view
+holds those pins to 60% of their limit, runs/r30_spine_cut.rst and r31),
+the `record` check (`runs/signoff.csv` now holds r31's figures), and the
+worst paths of each mode in the run record (runs/r31_release_candidate.rst).
+Earlier releases closed the outline goal, the IR-drop share, the weight
+table at one candidate, hold margin, the hand-off views with an aged timing
+model and signal layers.
 
-Open, each in `signoff/pending`:
+Open:
 
-- Clock trunk layers. The router leaves short hops on met1 to met3 between
-  buffer pins and the trunk after three attempts that steered it. Drawing
-  the trunk by script is the fourth, tried on a testbed in r25 and not yet
-  in the flow.
-- Clock transition. The spine carries more load than the root and repeater
-  inverters can drive within 0.5 ns (review finding R17). The fix is to
-  split the spine between two repeaters.
-- One SRAM read-data load. The ECO round that buffered the six outputs near
-  their limit left 4 router markers at the SRAM pins and was dropped
-  (runs/r27_outline.rst).
-- `record`, which compared r28 with r12's figures. It needs
-  `signoff run signoff/nagoya_bps.toml --record` on a release database,
-  which was not run.
-- Worst paths: r28's record holds the first path of each report, not yet
-  the worst path of each mode.
+- One SRAM address pin at 0.755 ns. Its driver was already the largest
+  buffer that the route trim tried, and the ECO round that sized it up left
+  5 router shorts and was dropped. Commit `4d5eb75` lets the trim take such
+  a driver to clkbuf_16, which gave 0.704 ns in a trim session on r31's
+  routed block. It has not been through a full run in this release.
+- Clock trunk layers (own check, in `signoff/pending`). Three attempts
+  steered the router. The fourth drew the trunk by script and left 35 of
+  2,358 segments off the rule at its first detailed route (r29), but its
+  route stage failed in the trim's redraw, so it is not in the flow.
+- Clock transition (own check, in `signoff/pending`). One clkinv_16 drives
+  the whole routed spine, about 0.52 pF. Cutting the spine between two
+  repeaters did not serve (r30), because the routed trunk carries about
+  0.23 fF/um. A drawn spine with smaller spine taps, or a seventh stage, is
+  what is left.
 
-The ECO stage does not release the neighbours of a marker yet, so a round
-at crowded SRAM pins is dropped. SRAM timing rests on typical-only Liberty
-views, so every SRAM figure is an estimate. The ECO stage repairs slew
-only by sizing up a driver.
+The power grid stage leaves 30 ties on VGND without a via (PDN-0110, 24
+from met4 to met5 and 6 from met1 to met4, where the shapes barely
+overlap). Sign-off's grid and IR-drop checks pass, and the cause was not
+traced (doc/design_review.rst, R7).
+
+SRAM timing rests on typical-only Liberty views, so every SRAM figure is an
+estimate. The ECO stage repairs slew only by sizing up a driver, and it does
+not release the neighbours of a router marker.
 
 ## Layout of the repository
 
@@ -124,8 +129,10 @@ placed database.
 then runs the project's own checks (`make layout_checks check_grade
 rtl_checks`) and `signoff run signoff/nagoya_bps.toml` into
 `build/signoff/full`. Every part runs even when an earlier one fails, and
-the target fails if any did. In r28 it took the times given in
-runs/r28_release.rst, most of it in the route stage. The router writes
+the target fails if any did. In r31 it took 8,487 s
+(runs/r31_release_candidate.rst), most of it in the route stage. A release
+run passes `SIGNOFF_FLAGS=--record`, so that `runs/signoff.csv` takes its
+figures. The router writes
 congestion reports under names that it reads from freed memory, so the
 route stage runs inside `build/route`, where those files stay
 (runs/r20_route_repeat.rst).
