@@ -374,9 +374,12 @@ checkout of ``52ff48b``, unless another run is named.
      - **miss** on this finding's own test: r31's power grid log has 30
        PDN-0110 warnings on VGND, 24 ties from met4 to met5 at
        y = 1,073 um and 6 from met1 to met4 at y = 655 um, where the
-       shapes overlap by 0.42 um and 0.02 um. Sign-off ``grid`` and ``ir``
-       pass. The floorplan and grid are r28's, so r28's row, which said
-       pass, was wrong. The cause was not traced.
+       shapes overlap by 0.42 um and 0.02 um. Both lines are the edges of
+       the island macros' 10 um halo (the island spans y = 665.9 to
+       1,063.4 um), where the core's met4 straps stop just inside a VGND
+       met5 strap and a met1 rail, so those straps lose one tie each at
+       their island end. Sign-off ``grid`` and ``ir`` pass. The floorplan
+       and grid are r28's, so r28's row, which said pass, was wrong.
      - r31, ``build/pdn/pdn.log``
    * - R8, R23
      - pass: die 4.520 mm2 (goal at most 4.60 mm2), aspect 1.496, 46.0%

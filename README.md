@@ -77,9 +77,10 @@ Open:
   what is left.
 
 The power grid stage leaves 30 ties on VGND without a via (PDN-0110, 24
-from met4 to met5 and 6 from met1 to met4, where the shapes barely
-overlap). Sign-off's grid and IR-drop checks pass, and the cause was not
-traced (doc/design_review.rst, R7).
+from met4 to met5 and 6 from met1 to met4). The island macros' halo edges
+fall just inside a VGND met5 strap and a met1 rail, so the met4 straps that
+stop there lose one tie each. Sign-off's grid and IR-drop checks pass
+(doc/design_review.rst, R7).
 
 SRAM timing rests on typical-only Liberty views, so every SRAM figure is an
 estimate. The ECO stage repairs slew only by sizing up a driver, and it does
