@@ -321,8 +321,8 @@ not through the planes. The exact-pair check turns itself on again at 2 or
 3 candidates.
 
 The table below gives each finding's test or run on the routed block of
-r31 (runs/r31_release_candidate.rst), ``make signoff`` from a clean
-checkout of ``52ff48b``, unless another run is named.
+r32 (runs/r32_release.rst), ``make signoff`` from a clean checkout of
+``f7fecc0``, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +343,7 @@ checkout of ``52ff48b``, unless another run is named.
      - pass: seven macros, 60 um apart, 46.0% starting utilization
      - ``make check_floorplan``
    * - DR8, R16, R17
-     - insertion delay 3.397 ns and skew 0.518 ns over every sink at the
+     - insertion delay 3.397 ns and skew 0.502 ns over every sink at the
        slow corner with aging and extracted parasitics, at most six stages;
        **miss**: 18 clock pins over 0.5 ns, 0.540 ns at the spine taps
        (0.510 ns with the spine cut in two, r30)
@@ -352,7 +352,7 @@ checkout of ``52ff48b``, unless another run is named.
      - no t9 or t10 path at one candidate; setup met by +0.628 ns
      - sign-off ``slack``
    * - DR10, R9
-     - **miss**: 209 of 3,716 trunk segments off met4 and met5; the
+     - **miss**: 213 of 3,719 trunk segments off met4 and met5; the
        router's check is clean. The drawn trunk left 35 of 2,358 at its
        first detailed route in the flow's route stage (r29), which then
        failed in the trim's redraw, so it is not in the flow.
@@ -367,8 +367,9 @@ checkout of ``52ff48b``, unless another run is named.
      - ``make check_grade``, sign-off
    * - R6
      - pass: every SRAM read-data load within its limit, with the pins
-       held to 60% in the flow's view (r28 had one at 28.49 fF);
-       **miss**: one SRAM address pin at 0.755 ns against 0.75 ns
+       held to 60% in the flow's view (r28 had one at 28.49 fF), and every
+       transition within 0.75 ns (r31 had one SRAM address pin at
+       0.755 ns)
      - sign-off ``electrical``
    * - R7
      - **miss** on this finding's own test: r31's power grid log has 30
@@ -397,13 +398,13 @@ checkout of ``52ff48b``, unless another run is named.
        in r28 the ECO stage took hold from -0.019 ns to +0.050 ns
      - r24, r28
    * - R13
-     - r31 is ``make signoff`` from a clean checkout of the release commit
-       that the README names
-     - r31
+     - r32 is ``make signoff`` from a clean checkout of the release commit
+       that the README names, with SIGNOFF PASS
+     - r32
    * - R14
-     - pass: r31's record holds the worst setup path of each mode and the
-       worst hold path as sign-off printed them
-     - r31
+     - pass: r31's and r32's records hold the worst setup path of each
+       mode and the worst hold path as sign-off printed them
+     - r31, r32
    * - R15
      - open until the drawn trunk is in the flow
      -

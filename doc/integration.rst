@@ -9,15 +9,16 @@ places the block three times, once per color. These notes give what the chip
 team needs to place, supply, clock and time it. Port behaviour is in
 doc/interface.rst.
 
-The block is **not signed off**. The misses are listed under Known misses
-below. The release run is r31, ``make signoff`` from a clean checkout of
-commit ``52ff48b`` (release 1.1). Pins, outline, supply and scan chains are
-the same as in r28, the run of release 1.0, and the tables below that name
-r28 were measured there. r31 changed the routed block only through SRAM
-read buffers and repair, and its own figures are given where they are
-known. At ss its ``core_clk`` arrivals run from 2.879 to 3.397 ns (skew
-0.518 ns) and sign-off's mean arrival is 2.896 ns, against 2.900 ns in r28.
-The ff arrivals were not measured again.
+The block is **not signed off**, although sign-off passes, because two of
+the project's own checks fail (see Known misses). The release run is r32,
+``make signoff`` from a clean checkout of commit ``f7fecc0`` (release 1.2).
+Pins, outline, supply and scan chains are the same as in r28, the run of
+release 1.0, and the tables below that name r28 were measured there. Since
+then the routed block changed only through SRAM read buffers, repair and
+driver sizes, and r32's own figures are given where they are known. At ss
+its ``core_clk`` arrivals run from 2.895 to 3.397 ns (skew 0.502 ns) and
+sign-off's mean arrival is 2.896 ns, against 2.900 ns in r28. The ff
+arrivals were not measured again.
 
 Hand-off views
 --------------
@@ -271,7 +272,8 @@ to one period of the synchronizer's clock.
 Known misses
 ------------
 
-r31's sign-off gave SIGNOFF FAIL. These misses matter to the parent:
+r32's sign-off gave SIGNOFF PASS. These misses of the project's own checks
+remain:
 
 .. list-table::
    :header-rows: 1
@@ -279,24 +281,19 @@ r31's sign-off gave SIGNOFF FAIL. These misses matter to the parent:
    * - Miss
      - Figure
      - Effect on integration
-   * - SRAM address pin ``u_backend.u_plane_buffer.u_plane3.u_macro/addr1[1]``
-       over the 0.75 ns transition limit (sign-off ``electrical``)
-     - 0.755 ns (r31)
-     - Inside the block, on the read address of one plane buffer. The SRAM
-       samples a slightly slower edge than its view is checked at.
    * - Clock trunk segments off met4 and met5 (``make clock_routes``)
-     - 209 of 3,716 (r31)
+     - 213 of 3,719 (r32)
      - The trunk rule is not met on those short hops. They are in the
        extracted parasitics, so the arrivals above include them.
    * - Clock pins over the grade's 0.5 ns transition
        (``make clock_latency_routed``)
-     - 18 pins at the spine taps (``clock_spine_tap_*``), 0.540 ns (r31)
+     - 18 pins at the spine taps (``clock_spine_tap_*``), 0.540 ns (r32)
      - Inside the block's clock tree, below the spine. The arrivals above
        are measured with these slews.
 
-Every other check passed, among them setup (+0.628 ns) and hold
-(+0.038 ns) over both modes and every corner, every load limit, routing,
-DRC, LVS, antennas and IR drop.
+Sign-off's checks all passed, among them setup (+0.628 ns) and hold
+(+0.038 ns) over both modes and every corner, every transition and load
+limit, routing, DRC, LVS, antennas and IR drop.
 
 Estimates and open points
 -------------------------
@@ -319,7 +316,7 @@ These figures are estimates:
   hold too. Hold at the block's outputs therefore reads 0.26 to 0.72 ns
   better in the parent than it is (r26, on r23's views). Take hold at the
   outputs from the block's sign-off, which meets hold with +0.038 ns or
-  more at every corner in r31.
+  more at every corner in r32.
 
 These were not checked:
 
@@ -327,7 +324,8 @@ These were not checked:
   boundary at ff with the views. Only the block's own sign-off covers it.
 * The setup comparison of model and sign-off at each interface was
   repeated on r31's views (runs/r31_release_candidate.rst), with
-  residuals of 0.1 ns or less. The hold comparison was not, so the 0.26 to
+  residuals of 0.11 ns or less, and r32's views read within 4 ps of r31's
+  (runs/r32_release.rst). The hold comparison was not, so the 0.26 to
   0.72 ns above are r23's.
 * The abstract has not been compared with the GDS by an LVS or DRC run of a
   parent, and it gives no partial metal areas for the antenna rule (only

@@ -1,14 +1,15 @@
-Nagoya-BPS release 1.1
+Nagoya-BPS release 1.2
 ======================
 
-Release 1.1 of ``nagoya_bps`` is commit ``52ff48b``. It is the flat
+Release 1.2 of ``nagoya_bps`` is commit ``f7fecc0``. It is the flat
 sky130hd block with seven SRAM macros at 75 MHz under the long-life grade,
-taken from RTL to GDS and hand-off views by ``make``, and it is **not
-signed off**. Its ``make signoff`` from a clean checkout is run r31
-(runs/r31_release_candidate.rst), which gave SIGNOFF FAIL. The misses are
-listed below, and the release goes on from this routed database as the
-best that the flow has built. It replaces release 1.0 (``64ee947``, r28),
-whose SRAM read-data load and ``record`` misses it closes.
+taken from RTL to GDS and hand-off views by ``make``. Its ``make signoff``
+from a clean checkout is run r32 (runs/r32_release.rst), in which sign-off
+gave SIGNOFF PASS. The block is still **not signed off**, because two of
+the project's own checks fail, the clock-route report and the clock
+transition on the spine. The release goes on from this routed database as
+the best that the flow has built. It replaces release 1.0 (``64ee947``,
+r28) and release 1.1 (``52ff48b``, r31).
 
 Contents
 --------
@@ -39,34 +40,30 @@ release commit:
 
 .. code-block:: sh
 
-   git checkout 52ff48b
+   git checkout f7fecc0
    make views          # every stage to the final database, then the views
 
 Sign-off
 --------
 
-r31 gave SIGNOFF FAIL with 27 checks passed and two failed. ``electrical``
-failed on one SRAM address pin, ``u_plane3`` ``addr1[1]``, at 0.755 ns
-against the 0.75 ns transition limit. ``electrical`` and ``record`` also
-failed on two pending rows under which nothing failed any more (the SRAM
-load and the reference figures, both cleared by r31), and those rows were
-then removed. Setup is met by +0.628 ns and hold by +0.038 ns over both
-modes and every corner, the die is 4.520 mm2 against the 4.60 mm2 goal, and
-static IR drop is 0.447% of the supply, within the block's 1.0% share of
-the 2.5% limit. Routing, DRC, LVS and antennas are clean.
-``runs/signoff.csv`` holds r31's figures.
+r32 gave SIGNOFF PASS with 28 checks passed. ``record`` was not
+applicable, since the run wrote its figures to ``runs/signoff.csv``. Setup
+is met by +0.628 ns and hold by +0.038 ns over both modes and every corner,
+every pin is within its transition and load limits, the die is 4.520 mm2
+against the 4.60 mm2 goal, and static IR drop is 0.447% of the supply,
+within the block's 1.0% share of the 2.5% limit. Routing, DRC, LVS and
+antennas are clean.
 
 Known misses
 ~~~~~~~~~~~~
 
-* ``u_plane3`` ``addr1[1]`` reaches 0.755 ns against 0.75 ns (sign-off
-  ``electrical``). The fix in ``4d5eb75`` (clkbuf_16 as the trim's last
-  step for a buffer) is not in this release.
-* 209 of 3,716 clock trunk segments are off met4 and met5
+* 213 of 3,719 clock trunk segments are off met4 and met5
   (``make clock_routes``). The acceptance item of the trunk rule is
   therefore not met.
 * 18 clock pins on the spine reach 0.540 ns against the grade's 0.5 ns
   clock transition (``make clock_latency_routed``).
+* The power grid leaves 30 VGND ties without a via at the island macros'
+  halo edges (PDN-0110). Sign-off's grid and IR-drop checks pass.
 
 Estimates
 ~~~~~~~~~

@@ -326,6 +326,17 @@ reports after the stage, macros included, and utilization is over the core.
      - 0
      - SIGNOFF FAIL: electrical (one SRAM address pin at 0.755 ns),
        record (stale pending row); 8,487 s
+   * - r32
+     - release 1.2, ``make signoff`` from a clean clone of ``f7fecc0``
+       (trim takes buffers to clkbuf_16, ``--record``)
+     - GDS, views, full sign-off
+     - 0 (+0.628)
+     - 0
+     - +0.038 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS; own checks fail on clock routes (213 segments) and
+       clock transition (0.540 ns); 6,525 s from the clock stage
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
@@ -339,11 +350,11 @@ r18_eco_met5_nets.rst, r19_trunk_alone.rst, r20_route_repeat.rst,
 r21_met5_closed.rst, r22_guides_kept.rst,
 r23_met5_closed_guides_kept.rst, r24_eco_forced_buffer.rst,
 r25_drawn_trunk.rst, r26_views_readback.rst, r27_outline.rst,
-r28_release.rst, r29_drawn_trunk_flow.rst, r30_spine_cut.rst and
-r31_release_candidate.rst. The
+r28_release.rst, r29_drawn_trunk_flow.rst, r30_spine_cut.rst,
+r31_release_candidate.rst and r32_release.rst. The
 r10 figures are at global route, flush rows first.
 
-``runs/signoff.csv`` holds the main figures of r31. It is written by
+``runs/signoff.csv`` holds the main figures of r32. It is written by
 ``signoff run signoff/nagoya_bps.toml --record``, here through
 ``make signoff SIGNOFF_FLAGS=--record``, and sign-off's ``record`` check
 compares each later run with it.
