@@ -346,7 +346,9 @@ r32 (runs/r32_release.rst), ``make signoff`` from a clean checkout of
      - insertion delay 3.397 ns and skew 0.502 ns over every sink at the
        slow corner with aging and extracted parasitics, at most six stages;
        **miss**: 18 clock pins over 0.5 ns, 0.540 ns at the spine taps
-       (0.510 ns with the spine cut in two, r30)
+       (0.510 ns with the spine cut in two, r30; driven from its middle on
+       two clkbuf_16, r33, every trunk driver within limits but the latest
+       sink at 3.519 ns after the trim)
      - ``make clock_latency_routed``
    * - DR9
      - no t9 or t10 path at one candidate; setup met by +0.628 ns

@@ -321,44 +321,41 @@ the west channel on met4 and east along the band's centre line on met5 as a
 spine, with met4 ribs north and south through the band and through the macro
 gaps. The tree builder makes only the leaf levels below the rib taps, and its
 own root and branch buffers are taken out again (flow/clock_trunk.tcl,
-flow/cts.tcl). Every sink is exactly seven stages from the pin: the root and
-the trunk repeater, a spine driver, a spine tap, a rib tap, then either a
-leaf buffer and the clock gate, or a matching buffer (clkbuf_8, standing in
-for the gate's delay) and a leaf buffer. Each SRAM clock pin has a leaf
-buffer of its own.
+flow/cts.tcl). Every sink is exactly six stages from the pin: the root and the
+trunk repeater, a spine tap, a rib tap, then either a leaf buffer and the
+clock gate, or a matching buffer (clkbuf_8, standing in for the gate's delay)
+and a leaf buffer. Each SRAM clock pin has a leaf buffer of its own.
 
-The root and the trunk repeater are a pair of clkinv_16 cells, and the
-repeater drives a feed along the met5 gap next to the spine's to two
-clkbuf_16 spine drivers near the spine's midpoint. The west driver serves
-the rib nearest the midpoint and every rib west of it, and the east driver
-the rest. The island macros leave no rows under the middle of the spine, so
-the drivers stand just east of that rib, 20 um apart, where the ends of the
-two half spines stay clear of each other. Each driver so carries about
-1.1 mm of spine, and the repeater about 1.1 mm of feed.
-
-Up to r32 one clkinv_16 at the west end drove the whole spine, 2.1 mm with
-17 tap pins. On r23's extracted wires it reached 0.492 ns, and from r28 on,
-with the routed trunk at about 0.23 fF/um and about 0.52 pF in all, its far
-taps saw 0.540 to 0.547 ns against the 0.5 ns clock limit. Cutting the spine
-in two with a second repeater on the riser did not serve
-(runs/r30_spine_cut.rst), because riser and spine together, about 3.2 mm,
-left one of the three drivers over 0.4 pF wherever the cut fell. The feed
-and the two half spines add the seventh stage that the plan allows. On
-placement estimates that stage moved the latest sink from 2.75 to 3.01 ns
-before the route trim.
+The root and the trunk repeater are a pair of clkinv_16 cells, not the
+clkbuf_16 of the first plan. A clkbuf_16 driving the 2.5 mm spine gave a
+0.78 ns transition, over the 0.5 ns clock limit, and 0.9 ns of delay, where
+the inverter pair gave 0.36 ns and 0.45 ns on placement estimates. On r23's
+extracted wires the repeater's output reaches 0.492 ns and the pair takes
+0.851 ns, because the routed spine carries 345 fF. About 8 fF more would
+break the limit, so the spine's load (wire and tap pins) must stay under
+about 340 fF. Routed, it came to about 0.52 pF and 0.547 ns in r28. Cutting
+the spine in two, with a second repeater that the riser feeds, did not
+serve (runs/r30_spine_cut.rst). The routed trunk carries about 0.23 fF/um,
+so riser and spine together, about 3.2 mm, leave one of the three drivers
+over 0.4 pF wherever the cut falls. The spine drawn in r25 carried
+0.378 pF of wire, which with its 17 clkbuf_16 tap pins (0.13 pF) still
+comes to about 0.5 pF. Closing it needs both a drawn spine and smaller spine
+taps, or a seventh stage, which the insertion delay limit leaves little
+room for. Driving the spine from its middle on two clkbuf_16 cells, fed by
+the repeater, added a seventh stage that cost 0.66 ns and took the latest
+sink to 3.519 ns after the route trim (runs/r33_spine_middle.rst).
 
 The 308 clock gates of the RTL are cloned so that each copy drives at most
 six registers within 80 um, because an sdlclkp_4 keeps the 150 ps typical
 clock-pin transition only up to about 47 fF. A leaf buffer is placed at the
-centre of its registers. A trim
-after the tree resizes the early taps and buffers to slow them without moving
-the latest sink. Placement parasitics underestimate the routed clock nets by
+centre of its registers. A trim after the tree resizes the early taps and
+buffers to slow them without moving the latest sink. Placement parasitics underestimate the routed clock nets by
 a factor of 1.3 to 2.4, so after the detailed route and its antenna rounds
 the clock buffers are sized once more on extracted wires
 (flow/route_trim.tcl), in two rounds and with clkbuf_1 and the clkdlybuf4s
 delay buffers available, to bring every sink into a window of 2.9 to
-3.4 ns. Every clock net above the leaf buffers carries a non-default rule of twice minimum width and spacing (met4 0.60 um
-and 0.60 um, met5 3.20 um and 3.20 um) and is routed on met4 and met5 only.
+3.4 ns. Every clock net above the leaf buffers carries a non-default rule
+of twice minimum width and spacing (met4 0.60 um and 0.60 um, met5 3.20 um and 3.20 um) and is routed on met4 and met5 only.
 The targets at the slow corner with aging are an insertion delay of at most
 3.5 ns and a skew of at most 0.6 ns over flip-flops and macro clock pins.
 

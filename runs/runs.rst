@@ -337,6 +337,18 @@ reports after the stage, macros included, and utilization is over the core.
      - 0
      - SIGNOFF PASS; own checks fail on clock routes (213 segments) and
        clock transition (0.540 ns); 6,525 s from the clock stage
+   * - r33
+     - spine driven from its middle by two clkbuf_16 on a feed from the
+       trunk repeater (seven stages); ``make signoff`` from a clean clone
+       of ``81bb3c9``
+     - route, extraction after the second trim round; stopped there
+     - 0 (extracted)
+     - 0
+     - -0.005 (fast, extracted, before ECO)
+     - 0
+     - 0
+     - trunk loads 0.16 to 0.31 pF; latest sink 3.770 ns before the
+       trim and 3.519 ns after it, skew 0.608 ns; flow change reverted
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
@@ -351,7 +363,7 @@ r21_met5_closed.rst, r22_guides_kept.rst,
 r23_met5_closed_guides_kept.rst, r24_eco_forced_buffer.rst,
 r25_drawn_trunk.rst, r26_views_readback.rst, r27_outline.rst,
 r28_release.rst, r29_drawn_trunk_flow.rst, r30_spine_cut.rst,
-r31_release_candidate.rst and r32_release.rst. The
+r31_release_candidate.rst, r32_release.rst and r33_spine_middle.rst. The
 r10 figures are at global route, flush rows first.
 
 ``runs/signoff.csv`` holds the main figures of r32. It is written by

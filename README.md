@@ -68,8 +68,11 @@ Open, both own checks in `signoff/pending`:
   redraw, so it is not in the flow.
 - Clock transition. One clkinv_16 drives the whole routed spine, about
   0.52 pF. Cutting the spine between two repeaters did not serve (r30),
-  because the routed trunk carries about 0.23 fF/um. A drawn spine with
-  smaller spine taps, or a seventh stage, is what is left.
+  because the routed trunk carries about 0.23 fF/um. Driving the spine
+  from its middle on two clkbuf_16 cells (r33, a seventh stage) brought
+  every trunk load to 0.31 pF or less but took the latest sink to
+  3.519 ns, so it was reverted. The same split on two clkinv_16 fed by the
+  root, with six stages, has not been run.
 
 The power grid stage leaves 30 ties on VGND without a via (PDN-0110, 24
 from met4 to met5 and 6 from met1 to met4). The island macros' halo edges
