@@ -321,13 +321,18 @@ the west channel on met4 and east along the band's centre line on met5 as a
 spine, with met4 ribs north and south through the band and through the macro
 gaps. The tree builder makes only the leaf levels below the rib taps, and its
 own root and branch buffers are taken out again (flow/clock_trunk.tcl,
-flow/cts.tcl). Every sink is exactly six stages from the pin: the root and the
-trunk repeater, a spine tap, a rib tap, then either a leaf buffer and the
-clock gate, or a matching buffer (clkbuf_8, standing in for the gate's delay)
-and a leaf buffer. Each SRAM clock pin has a leaf buffer of its own.
+flow/cts.tcl). Every sink is exactly six stages from the pin: the root, one
+of two spine drivers, a spine tap, a rib tap, then either a leaf buffer and
+the clock gate, or a matching buffer (clkbuf_8, standing in for the gate's
+delay) and a leaf buffer. Each SRAM clock pin has a leaf buffer of its own.
+The root's net climbs the west channel on met4 and runs east in the next
+met5 gap south of the spine to the two spine drivers, which stand just east
+of the rib nearest the spine's midpoint (x = 1,376 um) and drive the west
+and east halves of the spine.
 
-The root and the trunk repeater are a pair of clkinv_16 cells, not the
-clkbuf_16 of the first plan. A clkbuf_16 driving the 2.5 mm spine gave a
+The root and the spine drivers are clkinv_16 cells, not the clkbuf_16 of
+the first plan. Up to r32 a trunk repeater at the spine's west end drove the
+whole spine. A clkbuf_16 driving the 2.5 mm spine gave a
 0.78 ns transition, over the 0.5 ns clock limit, and 0.9 ns of delay, where
 the inverter pair gave 0.36 ns and 0.45 ns on placement estimates. On r23's
 extracted wires the repeater's output reaches 0.492 ns and the pair takes
@@ -343,7 +348,12 @@ comes to about 0.5 pF. Closing it needs both a drawn spine and smaller spine
 taps, or a seventh stage, which the insertion delay limit leaves little
 room for. Driving the spine from its middle on two clkbuf_16 cells, fed by
 the repeater, added a seventh stage that cost 0.66 ns and took the latest
-sink to 3.519 ns after the route trim (runs/r33_spine_middle.rst).
+sink to 3.519 ns after the route trim (runs/r33_spine_middle.rst). The
+present split drops the trunk repeater, so the root drives riser and feed
+(about 0.32 pF of wire in r33) and two clkinv_16 inputs, and each spine
+driver one half (0.21 and 0.31 pF in r33). On placement estimates the
+latest sink is at 2.770 ns and the worst clock transition 0.399 ns, at the
+west spine driver's input (r34).
 
 The 308 clock gates of the RTL are cloned so that each copy drives at most
 six registers within 80 um, because an sdlclkp_4 keeps the 150 ps typical

@@ -295,20 +295,39 @@ for {set index 0} {$index < [llength $patches]} {incr index} {
 }
 set patches [lsearch -all -inline -not -index 1 $patches {}]
 
-# Root and riser
-# The root stands at the core corner nearest the clock pin, and the riser
-# climbs the west side of the core on met4 to the trunk repeater at the
-# west end of the spine. Both are inverters, so the spine is upright.
+# Root, riser and spine drivers
+# The root stands at the core corner nearest the clock pin. Its net climbs
+# the west side of the core on met4 and runs east in the next met5 gap out
+# from the spine to two spine drivers near the spine's midpoint, one for
+# each half. One driver for the whole spine left its far taps at 0.540 ns
+# (r32), because the routed spine carries about 0.5 pF, and a buffer stage
+# in front of the halves took the latest sink to 3.519 ns (r33). Root and
+# spine drivers are inverters, so the spine is upright.
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set root [place_cell $inverter_master clock_root [$pin_box xMin] [$pin_box yMin]]
-set repeater [place_cell $inverter_master clock_trunk_repeater [lindex $ribs 0] $spine_y]
 [$root findITerm A] connect $port_net
 set riser [clock_net clock_trunk]
 [$root findITerm Y] connect $riser
-[$repeater findITerm A] connect $riser
-set spine [clock_net clock_spine]
-[$repeater findITerm Y] connect $spine
-set trunk_cells [list $root $repeater]
+set trunk_cells [list $root]
+
+# The spine drivers stand just east of the rib nearest the spine's
+# midpoint, because the island macros leave no rows under the middle of the
+# spine. The west driver serves that rib and every rib west of it. The east
+# driver serves the rest and stands one offset further east, so that the
+# two half spines end well apart on their met5 track.
+set middle [expr {([lindex $ribs 0] + [lindex $ribs end]) / 2}]
+set boundary [lindex [lsort -integer -index 1 [lmap x $ribs {list $x [expr {abs($x - $middle)}]}]] 0 0]
+set driver_offset [expr {round($spine_driver_offset * $dbu)}]
+set spine_halves {}
+foreach half {west east} step {1 2} row {1 -2} {
+    set x [expr {$boundary + $step * $driver_offset}]
+    set driver [place_cell $inverter_master clock_spine_driver_$half $x [expr {$spine_y + $row * [$inverter_master getHeight]}]]
+    [$driver findITerm A] connect $riser
+    set net [clock_net clock_spine_$half]
+    [$driver findITerm Y] connect $net
+    dict set spine_halves $half $net
+    lappend trunk_cells $driver
+}
 
 # Spine taps and half ribs
 # A half rib with more rib taps than one spine tap should drive is split
@@ -332,7 +351,7 @@ dict for {half members} $halves {
         set name [expr {$parts > 1 ? "${half}_$part" : $half}]
         set offset [expr {[$tap_master getHeight] * ($side eq "north" ? 1 + 2 * $part : -2 - 2 * $part)}]
         set spine_tap [place_cell $tap_master clock_spine_tap_$name [lindex $ribs $rib] [expr {$spine_y + $offset}]]
-        [$spine_tap findITerm A] connect $spine
+        [$spine_tap findITerm A] connect [dict get $spine_halves [expr {[lindex $ribs $rib] <= $boundary ? "west" : "east"}]]
         set rib_net [clock_net clock_rib_$name]
         [$spine_tap findITerm X] connect $rib_net
         lappend trunk_cells $spine_tap

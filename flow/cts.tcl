@@ -31,6 +31,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Trunk
 set trunk_inverter sky130_fd_sc_hd__clkinv_16
 set tap_buffer sky130_fd_sc_hd__clkbuf_16
+set spine_driver_offset 20
 set gate_fanout 6
 set gate_spread 80
 set rib_pitch 350

@@ -104,8 +104,11 @@ proc align_trunk_guides {guides trunk_nets} {
 # the band's centre line. Its guide is drawn straight along that gap from
 # the westmost to the eastmost pin, with a stack from each pin up to it,
 # since the global router took it around rows where the gap lies on a
-# global cell edge.
-proc spine_guides {net_name} {
+# global cell edge. The root's net takes the next gap out (rank 1) from
+# the root to the spine drivers, because the west half spine holds the
+# spine's gap over the same span. The gap is ranked from the pins' median
+# height, which for the root's net is that of a spine driver.
+proc spine_guides {net_name {rank 0}} {
     set block [ord::get_db_block]
     set net [$block findNet $net_name]
     set pins [$net getITerms]
@@ -118,9 +121,9 @@ proc spine_guides {net_name} {
         lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
         lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    set spine_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set spine_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
     set centres [met5_gap_centres]
-    set spine_y [lindex [lsort -integer -index 1 [lmap centre $centres {list $centre [expr {abs($centre - $spine_y)}]}]] 0 0]
+    set spine_y [lindex [lsort -integer -index 1 [lmap centre $centres {list $centre [expr {abs($centre - $spine_y)}]}]] $rank 0]
     set reach [[[ord::get_db_tech] findLayer met5] getPitch]
     lassign [snap_span [expr {$spine_y - $reach / 2}] [expr {$spine_y + $reach / 2}] $rows] low high
     lassign [snap_span [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] $columns] west east
