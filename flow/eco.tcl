@@ -62,7 +62,35 @@ set violators [count_violators]
 puts [format "eco: %s mode, setup %s ns, hold %s ns, %d slew or capacitance violators" $mode \
     [sta::format_time $setup 3] [sta::format_time $hold 3] $violators]
 
-if {$setup >= 0 && $hold >= 0 && $violators == 0 && !$force} {
+# Gate pins over an antenna ratio, as a dictionary of pin and net
+proc antenna_pins {report} {
+    set found {}
+    set net ""
+    set pin ""
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[string match *VIOLATED* $line]} {
+            if {$pin eq ""} {
+                error "eco: antenna violation without a pin on net $net in $report"
+            }
+            dict set found $pin $net
+        }
+    }
+    close $channel
+    return $found
+}
+set violations [check_antennas -report_file $out/antenna_${mode}_before.rpt]
+set over_ratio [antenna_pins $out/antenna_${mode}_before.rpt]
+puts "eco: $mode mode, $violations antenna violations, [dict size $over_ratio] gate pins over a ratio"
+if {$violations > 0 && ![dict size $over_ratio]} {
+    error "eco: no gate pin found in $out/antenna_${mode}_before.rpt"
+}
+set timing_met [expr {$setup >= 0 && $hold >= 0 && $violators == 0}]
+
+if {$timing_met && ![dict size $over_ratio] && !$force} {
     puts "eco: $mode mode needs no change"
     keep_input
     exit
@@ -121,7 +149,7 @@ if {$force} {
     puts [format "eco: forced delay cell at %s, hold %s ns at the fast corner, setup %.3f ns" $forced_pin \
         [sta::format_time $slack 3] [get_property $pin slack_max]]
     insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold_0 -net_name eco_hold_net_0
-} else {
+} elseif {!$timing_met} {
     # Slew and capacitance are not repaired here. repair_design rebuffered
     # 1,313 nets of the first routed database, and the detailed router then
     # stopped on pin access (DRT-1231) with 22,929 markers open. The
@@ -189,6 +217,37 @@ if {$force} {
     }
 }
 
+# Antenna diodes
+# The route stage's repair passes over a net that already has a diode
+# (GRT-0243), and r34 ended with one register input at a met2 side-area
+# ratio of 500 against 400. Each gate pin still over a ratio gets a diode
+# of its own on its cell's site, which legalization then moves beside it,
+# and its net is routed again in the round.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes 0
+dict for {pin_name net_name} $over_ratio {
+    if {![regexp {^(.+)/([^/]+)$} $pin_name -> inst_name term_name]} {
+        error "eco: antenna pin $pin_name has no instance"
+    }
+    set gate [$block findInst $inst_name]
+    if {$gate eq "NULL"} {
+        set gate [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $net_name]]
+    }
+    if {$gate eq "NULL" || $net eq "NULL"} {
+        error "eco: antenna pin $pin_name or net $net_name not found"
+    }
+    set diode [odb::dbInst_create $block $diode_master eco_antenna_$diodes]
+    $diode setLocation {*}[$gate getLocation]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    puts "eco: diode eco_antenna_$diodes on $net_name for $pin_name"
+    incr diodes
+}
+
 # Legalization
 # Unchanged cells are locked while the new and resized ones are legalized,
 # so only those move. Where the locked cells leave no room within the
@@ -214,7 +273,7 @@ if {$failed} {
 }
 check_placement -verbose
 connect_supplies
-if {!$force} {
+if {!$force && !$timing_met} {
     global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_$mode.rpt
 }
 

@@ -137,10 +137,13 @@ congestion reports under names that it reads from freed memory, so the
 route stage runs inside `build/route`, where those files stay
 (runs/r20_route_repeat.rst).
 
-The ECO stage times the routed block at both corners in each mode. With a
-miss it runs one round: repair, legalization of the new and resized cells
-alone, and routing of the changed nets in a session of its own in which
-every other net is held as special wiring (runs/r24_eco_forced_buffer.rst).
+The ECO stage times the routed block at both corners in each mode and
+checks its antennas. With a timing miss it runs one round: repair,
+legalization of the new and resized cells alone, and routing of the changed
+nets in a session of its own in which every other net is held as special
+wiring (runs/r24_eco_forced_buffer.rst). A gate pin still over an antenna
+ratio gets a diode beside it in the same round, since the route stage's
+repair passes over a net that already has one (r34).
 A round that leaves a router marker, an open net or an antenna violation is
 dropped. `make eco ECO_FORCE_HOLD=1` forces a round with one hold buffer,
 to show a round landing; it is never used for the release.
