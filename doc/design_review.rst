@@ -321,8 +321,8 @@ not through the planes. The exact-pair check turns itself on again at 2 or
 3 candidates.
 
 The table below gives each finding's test or run on the routed block of
-r32 (runs/r32_release.rst), ``make signoff`` from a clean checkout of
-``f7fecc0``, unless another run is named.
+r34 (runs/r34_spine_inverters.rst), ``make signoff`` from a clean checkout
+of ``e5f8d8e``, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -343,18 +343,18 @@ r32 (runs/r32_release.rst), ``make signoff`` from a clean checkout of
      - pass: seven macros, 60 um apart, 46.0% starting utilization
      - ``make check_floorplan``
    * - DR8, R16, R17
-     - insertion delay 3.397 ns and skew 0.502 ns over every sink at the
-       slow corner with aging and extracted parasitics, at most six stages;
-       **miss**: 18 clock pins over 0.5 ns, 0.540 ns at the spine taps
-       (0.510 ns with the spine cut in two, r30; driven from its middle on
-       two clkbuf_16, r33, every trunk driver within limits but the latest
-       sink at 3.519 ns after the trim)
+     - pass: insertion delay 3.399 ns and skew 0.504 ns over every sink at
+       the slow corner with aging and extracted parasitics, six stages, and
+       the worst clock pin at 0.500 ns, with the spine driven from its
+       middle by two clkinv_16 that the root feeds (r32: 0.540 ns with one
+       clkinv_16 on the whole spine; r30: 0.510 ns with the spine cut in
+       two; r33: the latest sink at 3.519 ns with a clkbuf_16 stage added)
      - ``make clock_latency_routed``
    * - DR9
-     - no t9 or t10 path at one candidate; setup met by +0.628 ns
+     - no t9 or t10 path at one candidate; setup met by +0.705 ns
      - sign-off ``slack``
    * - DR10, R9
-     - **miss**: 213 of 3,719 trunk segments off met4 and met5; the
+     - **miss**: 220 of 3,728 trunk segments off met4 and met5; the
        router's check is clean. The drawn trunk left 35 of 2,358 at its
        first detailed route in the flow's route stage (r29), which then
        failed in the trim's redraw, so it is not in the flow.
@@ -397,16 +397,17 @@ r32 (runs/r32_release.rst), ``make signoff`` from a clean checkout of
      - synthesis, bench run ``ring``
    * - R12, R24
      - pass: r24 landed a forced hold buffer with every other net held;
-       in r28 the ECO stage took hold from -0.019 ns to +0.050 ns
-     - r24, r28
+       in r28 the ECO stage took hold from -0.019 ns to +0.050 ns, and in
+       r34 it landed an antenna diode that the route stage had left out
+     - r24, r28, r34
    * - R13
-     - r32 is ``make signoff`` from a clean checkout of the release commit
+     - r34 is ``make signoff`` from a clean checkout of the release commit
        that the README names, with SIGNOFF PASS
-     - r32
+     - r34
    * - R14
-     - pass: r31's and r32's records hold the worst setup path of each
-       mode and the worst hold path as sign-off printed them
-     - r31, r32
+     - pass: r31's, r32's and r34's records hold the worst setup path of
+       each mode and the worst hold path as sign-off printed them
+     - r31, r32, r34
    * - R15
      - open until the drawn trunk is in the flow
      -

@@ -9,16 +9,17 @@ places the block three times, once per color. These notes give what the chip
 team needs to place, supply, clock and time it. Port behaviour is in
 doc/interface.rst.
 
-The block is **not signed off**, although sign-off passes, because two of
-the project's own checks fail (see Known misses). The release run is r32,
-``make signoff`` from a clean checkout of commit ``f7fecc0`` (release 1.2).
+The block is **not signed off**, although sign-off passes, because one of
+the project's own checks fails (see Known misses). The release run is r34,
+``make signoff`` from a clean checkout of commit ``e5f8d8e`` (release 1.3).
 Pins, outline, supply and scan chains are the same as in r28, the run of
 release 1.0, and the tables below that name r28 were measured there. Since
-then the routed block changed only through SRAM read buffers, repair and
-driver sizes, and r32's own figures are given where they are known. At ss
-its ``core_clk`` arrivals run from 2.895 to 3.397 ns (skew 0.502 ns) and
-sign-off's mean arrival is 2.896 ns, against 2.900 ns in r28. The ff
-arrivals were not measured again.
+then the routed block changed through SRAM read buffers, repair, driver
+sizes and, in r34, the top of the clock tree, where the spine is now driven
+from its middle. r34's own figures are given where they are known. At ss
+its ``core_clk`` arrivals run from 2.895 to 3.399 ns (skew 0.504 ns),
+against 2.495 to 3.395 ns in r28. The mean arrival and the ff arrivals
+were not measured again.
 
 Hand-off views
 --------------
@@ -272,8 +273,8 @@ to one period of the synchronizer's clock.
 Known misses
 ------------
 
-r32's sign-off gave SIGNOFF PASS. These misses of the project's own checks
-remain:
+r34's sign-off gave SIGNOFF PASS. This miss of the project's own checks
+remains:
 
 .. list-table::
    :header-rows: 1
@@ -282,18 +283,14 @@ remain:
      - Figure
      - Effect on integration
    * - Clock trunk segments off met4 and met5 (``make clock_routes``)
-     - 213 of 3,719 (r32)
+     - 220 of 3,728 (r34)
      - The trunk rule is not met on those short hops. They are in the
        extracted parasitics, so the arrivals above include them.
-   * - Clock pins over the grade's 0.5 ns transition
-       (``make clock_latency_routed``)
-     - 18 pins at the spine taps (``clock_spine_tap_*``), 0.540 ns (r32)
-     - Inside the block's clock tree, below the spine. The arrivals above
-       are measured with these slews.
 
-Sign-off's checks all passed, among them setup (+0.628 ns) and hold
-(+0.038 ns) over both modes and every corner, every transition and load
-limit, routing, DRC, LVS, antennas and IR drop.
+Sign-off's checks all passed, among them setup (+0.705 ns) and hold
+(+0.009 ns) over both modes and every corner, every transition and load
+limit, routing, DRC, LVS, antennas and IR drop. The worst clock pin is at
+0.500 ns, exactly the grade's limit.
 
 Estimates and open points
 -------------------------
@@ -315,8 +312,8 @@ These figures are estimates:
 * The model has one clock-to-output value, the late one, and uses it for
   hold too. Hold at the block's outputs therefore reads 0.26 to 0.72 ns
   better in the parent than it is (r26, on r23's views). Take hold at the
-  outputs from the block's sign-off, which meets hold with +0.038 ns or
-  more at every corner in r32.
+  outputs from the block's sign-off, which meets hold with +0.009 ns or
+  more at every corner in r34.
 
 These were not checked:
 
@@ -325,7 +322,8 @@ These were not checked:
 * The setup comparison of model and sign-off at each interface was
   repeated on r31's views (runs/r31_release_candidate.rst), with
   residuals of 0.11 ns or less, and r32's views read within 4 ps of r31's
-  (runs/r32_release.rst). The hold comparison was not, so the 0.26 to
+  (runs/r32_release.rst). Neither was repeated on r34's views. The hold
+  comparison was not made after r23, so the 0.26 to
   0.72 ns above are r23's.
 * The abstract has not been compared with the GDS by an LVS or DRC run of a
   parent, and it gives no partial metal areas for the antenna rule (only

@@ -1,15 +1,20 @@
-Nagoya-BPS release 1.2
+Nagoya-BPS release 1.3
 ======================
 
-Release 1.2 of ``nagoya_bps`` is commit ``f7fecc0``. It is the flat
+Release 1.3 of ``nagoya_bps`` is commit ``e5f8d8e``. It is the flat
 sky130hd block with seven SRAM macros at 75 MHz under the long-life grade,
 taken from RTL to GDS and hand-off views by ``make``. Its ``make signoff``
-from a clean checkout is run r32 (runs/r32_release.rst), in which sign-off
-gave SIGNOFF PASS. The block is still **not signed off**, because two of
-the project's own checks fail, the clock-route report and the clock
-transition on the spine. The release goes on from this routed database as
-the best that the flow has built. It replaces release 1.0 (``64ee947``,
-r28) and release 1.1 (``52ff48b``, r31).
+from a clean checkout is run r34 (runs/r34_spine_inverters.rst), in which
+sign-off gave SIGNOFF PASS. The block is still **not signed off**, because
+one of the project's own checks fails, the clock-route report. The release
+goes on from this routed database as the best that the flow has built. It
+replaces releases 1.0 (``64ee947``, r28), 1.1 (``52ff48b``, r31) and 1.2
+(``f7fecc0``, r32).
+
+Against release 1.2 the spine is driven from its middle by two clkinv_16
+spine drivers that the root feeds, which brings the worst clock pin from
+0.540 ns to 0.500 ns, and the ECO stage places a diode at a gate pin still
+over an antenna ratio.
 
 Contents
 --------
@@ -40,15 +45,15 @@ release commit:
 
 .. code-block:: sh
 
-   git checkout f7fecc0
+   git checkout e5f8d8e
    make views          # every stage to the final database, then the views
 
 Sign-off
 --------
 
-r32 gave SIGNOFF PASS with 28 checks passed. ``record`` was not
+r34 gave SIGNOFF PASS with 28 checks passed. ``record`` was not
 applicable, since the run wrote its figures to ``runs/signoff.csv``. Setup
-is met by +0.628 ns and hold by +0.038 ns over both modes and every corner,
+is met by +0.705 ns and hold by +0.009 ns over both modes and every corner,
 every pin is within its transition and load limits, the die is 4.520 mm2
 against the 4.60 mm2 goal, and static IR drop is 0.447% of the supply,
 within the block's 1.0% share of the 2.5% limit. Routing, DRC, LVS and
@@ -57,11 +62,12 @@ antennas are clean.
 Known misses
 ~~~~~~~~~~~~
 
-* 213 of 3,719 clock trunk segments are off met4 and met5
+* 220 of 3,728 clock trunk segments are off met4 and met5
   (``make clock_routes``). The acceptance item of the trunk rule is
   therefore not met.
-* 18 clock pins on the spine reach 0.540 ns against the grade's 0.5 ns
-  clock transition (``make clock_latency_routed``).
+* The worst clock pin, the east spine driver's input, is at 0.500 ns
+  against the grade's 0.5 ns, and hold is met by +0.009 ns. Both pass with
+  no margin.
 * The power grid leaves 30 VGND ties without a via at the island macros'
   halo edges (PDN-0110). Sign-off's grid and IR-drop checks pass.
 

@@ -351,9 +351,14 @@ the repeater, added a seventh stage that cost 0.66 ns and took the latest
 sink to 3.519 ns after the route trim (runs/r33_spine_middle.rst). The
 present split drops the trunk repeater, so the root drives riser and feed
 (about 0.32 pF of wire in r33) and two clkinv_16 inputs, and each spine
-driver one half (0.21 and 0.31 pF in r33). On placement estimates the
-latest sink is at 2.770 ns and the worst clock transition 0.399 ns, at the
-west spine driver's input (r34).
+driver one half (0.21 and 0.31 pF in r33). Routed and extracted, the root
+carries 0.40 pF and the spine halves 0.20 and 0.31 pF. After the route
+trim every sink is at 2.895 to 3.399 ns, and the worst clock pin is the
+east spine driver's input at 0.500 ns, exactly at the limit
+(runs/r34_spine_inverters.rst). The root's net and the spine are
+resistive where the router leaves them on the lower layers (111 um of the
+riser on met2 in r34), so the route stage keeps the spine's met5 gap for
+the spine and offers the lower layers only beside a pin.
 
 The 308 clock gates of the RTL are cloned so that each copy drives at most
 six registers within 80 um, because an sdlclkp_4 keeps the 150 ps typical
@@ -372,7 +377,7 @@ The targets at the slow corner with aging are an insertion delay of at most
 The router does not keep the trunk on met4 and met5. Up to r23 it left 455
 of 4,873 trunk segments on met1 to met3, mostly short hops between a buffer
 pin and the nearest trunk wire, even with the trunk routed alone
-(runs/r19_trunk_alone.rst), and r32 left 213 of 3,719. A drawn trunk is the
+(runs/r19_trunk_alone.rst), and r34 left 220 of 3,728. A drawn trunk is the
 method left. Every buffer above the leaf level, and every leaf buffer, is
 placed directly under the spine, rib or met5 branch that feeds it, so that
 its input pin reaches the wire by a via stack within the two global routing

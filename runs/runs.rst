@@ -349,6 +349,20 @@ reports after the stage, macros included, and utilization is over the core.
      - 0
      - trunk loads 0.16 to 0.31 pF; latest sink 3.770 ns before the
        trim and 3.519 ns after it, skew 0.608 ns; flow change reverted
+   * - r34
+     - release 1.3, spine halves on two clkinv_16 fed by the root (six
+       stages); ``make signoff`` from a clean clone of ``b0843e1``, then
+       from the ECO stage on at ``e5f8d8e`` (antenna diodes in the ECO)
+     - GDS, views, full sign-off
+     - 0 (+0.705)
+     - 0
+     - +0.009 (fast)
+     - 0
+     - 0
+     - first make: SIGNOFF FAIL on one antenna violation; second make:
+       SIGNOFF PASS; clock check passes (3.399 ns, skew 0.504 ns,
+       transition 0.500 ns); clock routes fail (220 segments); 8,557 s
+       and 2,102 s
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
@@ -363,10 +377,11 @@ r21_met5_closed.rst, r22_guides_kept.rst,
 r23_met5_closed_guides_kept.rst, r24_eco_forced_buffer.rst,
 r25_drawn_trunk.rst, r26_views_readback.rst, r27_outline.rst,
 r28_release.rst, r29_drawn_trunk_flow.rst, r30_spine_cut.rst,
-r31_release_candidate.rst, r32_release.rst and r33_spine_middle.rst. The
+r31_release_candidate.rst, r32_release.rst, r33_spine_middle.rst and
+r34_spine_inverters.rst. The
 r10 figures are at global route, flush rows first.
 
-``runs/signoff.csv`` holds the main figures of r32. It is written by
+``runs/signoff.csv`` holds the main figures of r34. It is written by
 ``signoff run signoff/nagoya_bps.toml --record``, here through
 ``make signoff SIGNOFF_FLAGS=--record``, and sign-off's ``record`` check
 compares each later run with it.

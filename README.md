@@ -8,71 +8,72 @@ line deep to the formatter's DRAM writer. It is one flat block, `nagoya_bps`,
 in sky130hd with seven sky130 SRAM macros, at 75 MHz under the long-life
 grade (ss, 1.60 V, 100 C, 6% aging on cell delays).
 
-<img src="runs/r32_final.png" alt="Final layout of r32, met2 to met5" width="480">
+<img src="runs/r34_final.png" alt="Final layout of r34, met2 to met5" width="480">
 
-**Release 1.2 is commit `f7fecc0`. Sign-off gives SIGNOFF PASS, but the
-block is not signed off**, because two of the project's own checks still
-fail. Its `make signoff` from a clean checkout is run r32
-(runs/r32_release.rst), in which the machine's `signoff` command passed all
-28 checks that apply. The clock-route report finds 213 trunk segments off
-met4 and met5, and 18 clock pins on the spine reach 0.540 ns against the
-grade's 0.5 ns. Both stand in `signoff/pending` with the attempts made.
-Releases 1.0 (`64ee947`, r28) and 1.1 (`52ff48b`, r31) are superseded. The
-release note is doc/release.rst.
+**Release 1.3 is commit `e5f8d8e`. Sign-off gives SIGNOFF PASS, but the
+block is not signed off**, because one of the project's own checks still
+fails. Its `make signoff` from a clean checkout is run r34
+(runs/r34_spine_inverters.rst), in which the machine's `signoff` command
+passed all 28 checks that apply. The clock-route report finds 220 trunk
+segments off met4 and met5, and that miss stands in `signoff/pending` with
+the attempts made. Releases 1.0 (`64ee947`, r28), 1.1 (`52ff48b`, r31) and
+1.2 (`f7fecc0`, r32) are superseded. The release note is doc/release.rst.
 
 ## Targets and results
 
-Every figure is from r32, `make signoff` from a clean checkout of `f7fecc0`
-at 8 threads, at the slow corner with aging and extracted parasitics
-unless stated.
+Every figure is from r34, `make signoff` from a clean checkout at 8
+threads, at the slow corner with aging and extracted parasitics unless
+stated. The checkout was of `b0843e1`, and make was started again at
+`e5f8d8e`, which changes the ECO stage alone, from that stage on.
 
-| Target | Limit | Result (r32, `f7fecc0`) | Check |
+| Target | Limit | Result (r34, `e5f8d8e`) | Check |
 |---|---|---|---|
-| core_clk | 75 MHz (13.333 ns) | setup +0.628 ns, worst over both modes and three corners (SRAM paths are estimates, typical-only views) | sign-off `slack` |
-| Hold | 0.05 ns uncertainty | +0.038 ns | sign-off `slack` |
+| core_clk | 75 MHz (13.333 ns) | setup +0.705 ns, worst over both modes and three corners (SRAM paths are estimates, typical-only views) | sign-off `slack` |
+| Hold | 0.05 ns uncertainty | +0.009 ns, a scan input at the fast corner | sign-off `slack` |
 | Transition, load | 0.75 ns, Liberty limits | met: every pin within its limits (r31 had one SRAM address pin at 0.755 ns, r28 one SRAM output at 28.49 fF) | sign-off `electrical` |
-| Clock transition | 0.5 ns at ss; 150 ps at tt | **miss**: 18 pins over 0.5 ns, 0.540 ns at the spine taps; 136 ps at tt | `make clock_latency_routed`; sign-off `clocks` |
+| Clock transition | 0.5 ns at ss; 150 ps at tt | met: 0.500 ns at worst, at the east spine driver's input, none over (0.540 ns in r32); within 150 ps at tt | `make clock_latency_routed`; sign-off `clocks` |
 | Throughput | at least 1.98 pixels per cycle | 2.000 (bench workload run) | sign-off `goals` |
 | Latency, pixel to code pair | at most 11 cycles | 10 cycles on all 6,149 probed pairs | `make latency_probe` |
 | Size | about 35,000 cells, at most 70,000 | 27,523 in the flat netlist; 26,200 counted by sign-off | sign-off `size` |
 | Starting utilization | 46% | 46.00% of the core | `make check_floorplan` |
 | Outline | 1.5:1 rectangle, die at most 4.60 mm2 | 2,600.84 x 1,738.08 um (1.496), 4.520 mm2 | sign-off `goals` |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.397 ns, skew 0.502 ns; at most six stages | `make clock_latency_routed` |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.399 ns, skew 0.504 ns; at most six stages | `make clock_latency_routed` |
 | Static IR drop | 2.5% per rail (1.0% taken by the block) | 0.447% (8.05 mV) on VPWR, 0.431% on VGND | sign-off `ir` |
 | Signal layers | met1 to met4 | met: no signal net above met4 | `make signal_layers` |
-| Clock trunk | met4 and met5, twice minimum width | **miss**: 213 of 3,719 trunk segments off met4 and met5 | `make clock_routes` |
-| Routing, DRC, LVS, antenna | clean | 0 router violations; DRC and LVS clean (SRAMs as black boxes, density not checked); antenna clean | sign-off |
+| Clock trunk | met4 and met5, twice minimum width | **miss**: 220 of 3,728 trunk segments off met4 and met5 | `make clock_routes` |
+| Routing, DRC, LVS, antenna | clean | 0 router violations; DRC and LVS clean (SRAMs as black boxes, density not checked); antenna clean after the ECO stage's one diode | sign-off |
 | Reset check | no unknown control output after reset | no unknown control output | `make fourstate_check` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors are equivalent at the specified clocks (doc/verification.rst) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.7% and 99.0% | sign-off `coverage` |
 | Scan shift | every chain | 9 chains pass on the final netlist | `make scan_shift_final` |
 | Gate-level simulation | every bench run | 20 of 20 on the synthesized and the final netlist | sign-off `gatesim` |
-| Power | estimate | 91.2 mW (61.3 mW in the SRAMs, from the specification's macro powers) | sign-off `power` |
+| Power | estimate | 91.3 mW (61.3 mW in the SRAMs, from the specification's macro powers) | sign-off `power` |
 
 ## What is closed and what is open
 
-Closed since release 1.0: every sign-off check. The SRAM read-data load
-(the flow's SRAM view holds those pins to 60% of their limit, r30 and r31),
-the SRAM address-pin transition (the route trim may take a buffer to
-clkbuf_16, r32), the `record` check (`runs/signoff.csv` holds r32's
-figures), and the worst paths of each mode in the run records. Earlier
+Closed since release 1.0: every sign-off check, and the clock transition.
+The spine is driven from its middle by two clkinv_16 spine drivers that
+the root feeds, so no trunk driver carries more than 0.40 pF, and the
+worst clock pin is at 0.500 ns (r34). The ECO stage now places a diode at
+a gate pin that the route stage's antenna repair left over its ratio (one
+in r34). Also closed: the SRAM read-data load (the flow's SRAM view holds
+those pins to 60% of their limit, r30 and r31), the SRAM address-pin
+transition (the route trim may take a buffer to clkbuf_16, r32), the
+`record` check (`runs/signoff.csv` holds r34's figures), and the worst
+paths of each mode in the run records. Earlier
 releases closed the outline goal, the IR-drop share, the weight table at
 one candidate, hold margin, the hand-off views with an aged timing model
 and signal layers.
 
-Open, both own checks in `signoff/pending`:
+Open, one own check in `signoff/pending`:
 
 - Clock trunk layers. Three attempts steered the router. The fourth drew
   the trunk by script and left 35 of 2,358 segments off the rule at its
   first detailed route (r29), but its route stage failed in the trim's
   redraw, so it is not in the flow.
-- Clock transition. One clkinv_16 drives the whole routed spine, about
-  0.52 pF. Cutting the spine between two repeaters did not serve (r30),
-  because the routed trunk carries about 0.23 fF/um. Driving the spine
-  from its middle on two clkbuf_16 cells (r33, a seventh stage) brought
-  every trunk load to 0.31 pF or less but took the latest sink to
-  3.519 ns, so it was reverted. The same split on two clkinv_16 fed by the
-  root, with six stages, has not been run.
+
+The clock transition is met with no margin (0.500 ns against 0.5 ns), and
+hold with +0.009 ns. Both rest on the extraction of this one route.
 
 The power grid stage leaves 30 ties on VGND without a via (PDN-0110, 24
 from met4 to met5 and 6 from met1 to met4). The island macros' halo edges
@@ -128,9 +129,9 @@ placed database.
 then runs the project's own checks (`make layout_checks check_grade
 rtl_checks`) and `signoff run signoff/nagoya_bps.toml` into
 `build/signoff/full`. Every part runs even when an earlier one fails, and
-the target fails if any did. In r31 it took 8,487 s
-(runs/r31_release_candidate.rst), most of it in the route stage, and it
-still fails while an own check fails, as in r32. A release
+the target fails if any did. In r34 it took 8,557 s
+(runs/r34_spine_inverters.rst), 105 minutes of it in the route stage, and
+it still fails while an own check fails. A release
 run passes `SIGNOFF_FLAGS=--record`, so that `runs/signoff.csv` takes its
 figures. The router writes
 congestion reports under names that it reads from freed memory, so the
