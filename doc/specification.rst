@@ -355,10 +355,12 @@ driver one half (0.21 and 0.31 pF in r33). Routed and extracted, the root
 carries 0.40 pF and the spine halves 0.20 and 0.31 pF. After the route
 trim every sink is at 2.895 to 3.399 ns, and the worst clock pin is the
 east spine driver's input at 0.500 ns, exactly at the limit
-(runs/r34_spine_inverters.rst). The root's net and the spine are
-resistive where the router leaves them on the lower layers (111 um of the
-riser on met2 in r34), so the route stage keeps the spine's met5 gap for
-the spine and offers the lower layers only beside a pin.
+(runs/r34_spine_inverters.rst). The router left 111 um of the riser on
+met2 and 60 um of the east half on met3, which add resistance in front of
+the spine drivers. Keeping the spine's met5 gap for the spine and offering
+the lower layers only beside a pin cleared both at the first detailed
+route of r35, but that run stopped on a router fault before extraction
+(runs/r35_spine_gap.rst), so it is not in the flow.
 
 The 308 clock gates of the RTL are cloned so that each copy drives at most
 six registers within 80 um, because an sdlclkp_4 keeps the 150 ps typical

@@ -177,7 +177,7 @@ close $channel
 puts "route: trunk rule relaxed on [expr {[llength $relaxed] / 2}] nets"
 write_guides $out/trunk.guide
 
-set trunk_guides [align_trunk_guides [read_guides_by_net $out/trunk.guide] $trunk_nets [spine_gap clock_spine_west]]
+set trunk_guides [align_trunk_guides [read_guides_by_net $out/trunk.guide] $trunk_nets]
 dict set trunk_guides clock_spine_west [spine_guides clock_spine_west]
 dict set trunk_guides clock_spine_east [spine_guides clock_spine_east]
 dict set trunk_guides clock_trunk [spine_guides clock_trunk 1]

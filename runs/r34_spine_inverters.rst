@@ -179,9 +179,10 @@ half spine ran round them on met3:
    clock_tap_4_north_gate_1  met5  3.200  52.440  (1920.500 875.500) (1972.940 875.500)  ok
 
 Both add resistance in front of the spine drivers, whose inputs set the
-worst clock transition. ``f9a5c8a`` keeps the spine's gap for the spine
-and confines the lower layers of a guide stack to the pin's global cell.
-It is run r35.
+worst clock transition. ``f9a5c8a`` kept the spine's gap for the spine and
+confined the lower layers of a guide stack to the pin's global cell. Its
+run, r35 (runs/r35_spine_gap.rst), stopped in the route stage on a router
+fault, and the change was reverted.
 
 Worst paths
 -----------

@@ -363,6 +363,19 @@ reports after the stage, macros included, and utilization is over the core.
        SIGNOFF PASS; clock check passes (3.399 ns, skew 0.504 ns,
        transition 0.500 ns); clock routes fail (220 segments); 8,557 s
        and 2,102 s
+   * - r35
+     - spine's met5 gap kept for the spine, guide stacks on met4 above the
+       pin; ``make signoff`` from a clean clone of ``f9a5c8a`` from the
+       route stage on
+     - route, second trim round; stopped by the router (ODB-0269)
+     - 0 (global route)
+     - 0
+     -
+     - 0
+     -
+     - riser and east half spine on met4 and met5 at the first detailed
+       route; 205 trunk segments off the rule there (206 in r34); flow
+       change reverted
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
@@ -377,8 +390,8 @@ r21_met5_closed.rst, r22_guides_kept.rst,
 r23_met5_closed_guides_kept.rst, r24_eco_forced_buffer.rst,
 r25_drawn_trunk.rst, r26_views_readback.rst, r27_outline.rst,
 r28_release.rst, r29_drawn_trunk_flow.rst, r30_spine_cut.rst,
-r31_release_candidate.rst, r32_release.rst, r33_spine_middle.rst and
-r34_spine_inverters.rst. The
+r31_release_candidate.rst, r32_release.rst, r33_spine_middle.rst,
+r34_spine_inverters.rst and r35_spine_gap.rst. The
 r10 figures are at global route, flush rows first.
 
 ``runs/signoff.csv`` holds the main figures of r34. It is written by
