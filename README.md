@@ -136,7 +136,10 @@ run passes `SIGNOFF_FLAGS=--record`, so that `runs/signoff.csv` takes its
 figures. The router writes
 congestion reports under names that it reads from freed memory, so the
 route stage runs inside `build/route`, where those files stay
-(runs/r20_route_repeat.rst).
+(runs/r20_route_repeat.rst). In r35 such a name held a folder separator,
+the write failed (ODB-0269) and the route stage stopped, so a route stage
+can fail on this tool fault and must then be run again
+(runs/r35_spine_gap.rst).
 
 The ECO stage times the routed block at both corners in each mode and
 checks its antennas. With a timing miss it runs one round: repair,
