@@ -122,9 +122,9 @@ $(SCAN): $(BUILD)/scan/inputs.sha
 $(CTS): $(BUILD)/cts/inputs.sha
 	$(OPENROAD) -log $(BUILD)/cts/cts.log flow/cts.tcl
 
-# The router writes one congestion report under a name read from freed
-# memory, whatever name it is given, so the stage runs in its own build
-# folder to keep that file out of the checkout.
+# The router can write a congestion report under a name read from freed
+# memory (flow/route.tcl), so the stage runs in its own build folder to keep
+# any such file out of the checkout.
 $(ROUTE): $(BUILD)/route/inputs.sha
 	cd $(BUILD_DIR)/route && $(OPENROAD) -log route.log $(CURDIR)/flow/route.tcl
 

@@ -62,9 +62,16 @@ set trunk_nets [lmap net [dict keys $trunk_rules] {$net getName}]
 # with met5 out of reach here, and the trunk nets get their own pass before
 # detailed routing. The router stops on any overflow left after the
 # congestion iterations.
+# The router keeps a pointer to the last report name that it was given and
+# writes later incremental reports through it, after Tcl has freed the
+# string. In r35 that name held a folder separator and the stage stopped
+# (ODB-0269). The names of the two full routes are therefore held in
+# variables that live for the whole session, and the incremental routes,
+# which write through the last of them, are given none.
+set congestion_report $out/congestion.rpt
 set_routing_layers -signal $signal_layers -clock met3-met4
 utl::teeStringBegin
-global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
 set log [utl::teeStringEnd]
 set channel [open $out/overflow.rpt w]
 puts $channel [string trim [lindex [regexp -inline {Final congestion report:.*?\nTotal[^\n]*\n} $log] 0]]
@@ -119,7 +126,7 @@ grt::set_allow_congestion 1
 repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.15
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+global_route -end_incremental
 check_placement -verbose
 
 estimate_parasitics -global_routing
@@ -158,9 +165,10 @@ foreach net [[ord::get_db_block] getNets] {
         lappend skipped $net
     }
 }
+set trunk_congestion_report $out/congestion_trunk.rpt
 set_routing_layers -signal $signal_layers -clock met4-met5
 utl::teeStringBegin
-global_route -congestion_iterations 100 -congestion_report_file $out/congestion_trunk.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $trunk_congestion_report -verbose
 set log [utl::teeStringEnd]
 foreach net $skipped {
     $net clearSpecial
@@ -177,7 +185,7 @@ close $channel
 puts "route: trunk rule relaxed on [expr {[llength $relaxed] / 2}] nets"
 write_guides $out/trunk.guide
 
-set trunk_guides [align_trunk_guides [read_guides_by_net $out/trunk.guide] $trunk_nets]
+set trunk_guides [align_trunk_guides [read_guides_by_net $out/trunk.guide] $trunk_nets [spine_gap clock_spine_west]]
 dict set trunk_guides clock_spine_west [spine_guides clock_spine_west]
 dict set trunk_guides clock_spine_east [spine_guides clock_spine_east]
 dict set trunk_guides clock_trunk [spine_guides clock_trunk 1]
@@ -329,7 +337,7 @@ for {set round 1} {$round <= 2} {incr round} {
         $inst setPlacementStatus FIRM
     }
     check_placement -verbose
-    global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_trim.rpt
+    global_route -end_incremental -allow_congestion
     lassign [restore_guides $kept] new_pins moved
     puts "route: trim round $round, [expr {[llength $resized] / 2}] cells resized, $moved pins moved, [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
     set_routing_layers -signal met1-met5 -clock met4-met5

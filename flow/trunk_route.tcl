@@ -68,34 +68,59 @@ proc snap_span {low high edges} {
 # trunk rule cannot fit and the detailed router leaves the guide for met3.
 # Each horizontal met5 guide is therefore stretched over the nearest gap
 # centre, with met4 under the added part for the vias down.
-proc align_trunk_guides {guides trunk_nets} {
-    set centres [met5_gap_centres]
+#
+# The spine's gap is kept for the spine. In r34 two gate tap nets took it
+# over 60 um and the spine ran round them on met3, so a met5 guide of any
+# other net that holds the spine's gap centre becomes met4, and met5 goes
+# to the nearest other gap, with met4 between.
+proc align_trunk_guides {guides trunk_nets spine_y} {
     set rows [gcell_edges y]
     set reach [expr {[[[ord::get_db_tech] findLayer met5] getPitch]}]
+    set all_centres [met5_gap_centres]
+    set spine_centre [lindex [lsort -integer -index 1 [lmap centre $all_centres {list $centre [expr {abs($centre - $spine_y)}]}]] 0 0]
+    set centres [lsearch -all -inline -not -exact $all_centres $spine_centre]
     set stretched 0
+    set moved 0
     dict for {net lines} $guides {
         if {$net ni $trunk_nets} {
             continue
         }
+        set kept {}
         set added {}
         foreach line $lines {
             lassign $line xl yl xh yh layer
             if {$layer ne "met5"} {
+                lappend kept $line
                 continue
+            }
+            set holds_spine [expr {$spine_centre - $reach / 2 < $yh && $spine_centre + $reach / 2 > $yl}]
+            if {$holds_spine} {
+                lappend kept "$xl $yl $xh $yh met4"
+                incr moved
+            } else {
+                lappend kept $line
             }
             set nearest [lindex [lsort -integer -index 1 [lmap centre $centres {
                 list $centre [expr {abs($centre - ($yl + $yh) / 2)}]
             }]] 0 0]
-            if {$nearest - $reach / 2 >= $yl && $nearest + $reach / 2 <= $yh} {
+            if {!$holds_spine && $nearest - $reach / 2 >= $yl && $nearest + $reach / 2 <= $yh} {
                 continue
             }
+            if {$holds_spine} {
+                lassign [snap_span [expr {$nearest - $reach / 2}] [expr {$nearest + $reach / 2}] $rows] low high
+                lappend added "$xl $low $xh $high met5"
+            } else {
+                incr stretched
+            }
             lassign [snap_span [expr {min($yl, $nearest - $reach / 2)}] [expr {max($yh, $nearest + $reach / 2)}] $rows] low high
-            lappend added "$xl $low $xh $high met5" "$xl $low $xh $high met4"
-            incr stretched
+            if {!$holds_spine} {
+                lappend added "$xl $low $xh $high met5"
+            }
+            lappend added "$xl $low $xh $high met4"
         }
-        dict lappend guides $net {*}$added
+        dict set guides $net [concat $kept $added]
     }
-    puts "route: $stretched trunk met5 guides stretched over a gap centre"
+    puts "route: $stretched trunk met5 guides stretched over a gap centre, $moved moved out of the spine's gap"
     return $guides
 }
 
@@ -104,37 +129,50 @@ proc align_trunk_guides {guides trunk_nets} {
 # the band's centre line. Its guide is drawn straight along that gap from
 # the westmost to the eastmost pin, with a stack from each pin up to it,
 # since the global router took it around rows where the gap lies on a
-# global cell edge. The root's net takes the next gap out (rank 1) from
+# global cell edge. Each stack is met4 up to the gap, with the lower
+# layers only within a global cell of the pin, because with met1 to met3
+# over the whole climb the root's net ran 111 um of its riser on met2
+# (r34). The root's net takes the next gap out (rank 1) from
 # the root to the spine drivers, because the west half spine holds the
 # spine's gap over the same span. The gap is ranked from the pins' median
 # height, which for the root's net is that of a spine driver.
-proc spine_guides {net_name {rank 0}} {
-    set block [ord::get_db_block]
-    set net [$block findNet $net_name]
-    set pins [$net getITerms]
-    set columns [gcell_edges x]
-    set rows [gcell_edges y]
+proc pin_centres_xy {net_name} {
     set xs {}
     set ys {}
-    foreach pin $pins {
+    foreach pin [[[ord::get_db_block] findNet $net_name] getITerms] {
         set box [$pin getBBox]
         lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
         lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    set spine_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    return [list $xs $ys]
+}
+
+proc spine_gap {net_name {rank 0}} {
+    lassign [pin_centres_xy $net_name] xs ys
+    set median [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
     set centres [met5_gap_centres]
-    set spine_y [lindex [lsort -integer -index 1 [lmap centre $centres {list $centre [expr {abs($centre - $spine_y)}]}]] $rank 0]
+    return [lindex [lsort -integer -index 1 [lmap centre $centres {list $centre [expr {abs($centre - $median)}]}]] $rank 0]
+}
+
+proc spine_guides {net_name {rank 0}} {
+    set columns [gcell_edges x]
+    set rows [gcell_edges y]
+    lassign [pin_centres_xy $net_name] xs ys
+    set spine_y [spine_gap $net_name $rank]
     set reach [[[ord::get_db_tech] findLayer met5] getPitch]
     lassign [snap_span [expr {$spine_y - $reach / 2}] [expr {$spine_y + $reach / 2}] $rows] low high
     lassign [snap_span [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] $columns] west east
     set lines [list "$west $low $east $high met5"]
+    set gcell [expr {[lindex $rows 1] - [lindex $rows 0]}]
     foreach x $xs y $ys {
         lassign [snap_span $x $x $columns] left right
         if {$right == $left} {
             lassign [snap_span [expr {$x - 1}] [expr {$x + 1}] $columns] left right
         }
         lassign [snap_span [expr {min($y, $low)}] [expr {max($y, $high)}] $rows] bottom top
-        foreach layer {met1 met2 met3 met4} {
+        lappend lines "$left $bottom $right $top met4"
+        lassign [snap_span [expr {$y - $gcell}] [expr {$y + $gcell}] $rows] bottom top
+        foreach layer {met1 met2 met3} {
             lappend lines "$left $bottom $right $top $layer"
         }
     }
