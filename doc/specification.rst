@@ -384,8 +384,9 @@ method left. Every buffer above the leaf level, and every leaf buffer, is
 placed directly under the spine, rib or met5 branch that feeds it, so that
 its input pin reaches the wire by a via stack within the two global routing
 cells that count as pin access, and the met4 and met5 wires are written by
-script from the tree at the rule's width (flow/trunk_draw.tcl). It is not
-in the flow. In r29 it left 35 of 2,358 segments off the rule at the first
+script from the tree at the rule's width. It is not in the flow, and its
+procedures stay in the history (``flow/trunk_draw.tcl`` at commit
+``19c70be``). In r29 it left 35 of 2,358 segments off the rule at the first
 detailed route, and the route stage then ran out of memory when the trim's
 redraw left 14 nets to pin-box guides (runs/r29_drawn_trunk_flow.rst).
 

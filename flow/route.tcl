@@ -11,6 +11,7 @@ proc elapsed {step} {
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] trunk_route.tcl]
+source [file join [file dirname [info script]] trunk_pins.tcl]
 read_db $build/cts/$top.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -154,6 +155,12 @@ elapsed "antenna repair"
 # has room for both. Where the rule does not fit, the router relaxes it
 # (GRT-0273) and the detailed router must then find room, so those nets are
 # listed.
+#
+# The antenna repair's diodes on trunk nets are moved clear of the met4
+# straps here, as the clock stage did for the trunk cells (see Trunk first
+# below).
+set moved [place_clear_of_straps [dict keys $trunk_rules]]
+puts "route: [llength $moved] cells on trunk nets moved clear of the met4 straps"
 write_guides $out/signal.guide
 dict for {net rule} $trunk_rules {
     $net setNonDefaultRule $rule
@@ -211,6 +218,39 @@ set_routing_layers -signal met1-met5 -clock met4-met5
 file delete $out/drc.rpt
 set met5_blockages [close_met5 $trunk_rules]
 puts "route: met5 closed to signal nets by [llength $met5_blockages] blockages"
+
+# Trunk first
+# The detailed router's search leaves the guides at no cost, so with every
+# layer open it joins trunk pins to the trunk by met1 to met3 runs, even
+# with the trunk alone on the block (r19). The trunk nets are therefore
+# routed first, alone, with met4 and met5 as the only routing layers, so
+# that every pin reaches its wire by a via stack straight up. The clock
+# stage moved their cells clear of the met4 straps for that. Every other
+# net is special and without guides for this pass and gets its guides back
+# after it. The main pass then routes the signal nets round the trunk, and
+# clears what the trunk pass left.
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+    if {![dict exists $trunk_rules $net] && ![$net isSpecial]} {
+        dict set held $net [guide_lines $net]
+        $net setSpecial
+        $net clearGuides
+    }
+}
+# Alone on the block, the trunk came to 47 router violations after seven
+# iterations and 20 after ten, and the eighth took six times as long as
+# the seventh, so the pass stops after eight.
+set trunk_route_iterations 8
+set_routing_layers -signal met4-met5 -clock met4-met5
+detailed_route -output_drc $out/drc_trunk.rpt -verbose 1 -droute_end_iter $trunk_route_iterations
+dict for {net lines} $held {
+    $net clearSpecial
+    replace_guides $net $lines
+}
+unset held
+set_routing_layers -signal met1-met5 -clock met4-met5
+elapsed "trunk detailed route"
+
 detailed_route {*}$route_options
 write_db $out/${top}_detailed.odb
 elapsed "detailed route"
@@ -333,13 +373,17 @@ for {set round 1} {$round <= 2} {incr round} {
         replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
     }
     detailed_placement
+
+    # A resized trunk cell that legalization left over a strap moves clear
+    # of it again.
+    set moved [place_clear_of_straps [dict keys $trunk_rules]]
     foreach inst $firm {
         $inst setPlacementStatus FIRM
     }
     check_placement -verbose
     global_route -end_incremental -allow_congestion
-    lassign [restore_guides $kept] new_pins moved
-    puts "route: trim round $round, [expr {[llength $resized] / 2}] cells resized, $moved pins moved, [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
+    lassign [restore_guides $kept] new_pins pins_moved
+    puts "route: trim round $round, [expr {[llength $resized] / 2}] cells resized, [llength $moved] moved clear of the straps, $pins_moved pins moved, [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
     set_routing_layers -signal met1-met5 -clock met4-met5
     route_checked
     set rounds [antenna_rounds 2]

@@ -7,10 +7,10 @@ trunk buffers' pins and the trunk, even with the trunk routed alone
 off met4 and met5. So in r25 we stopped asking the router for the trunk.
 Each trunk net is drawn by script on met4 and met5 at the trunk rule's
 widths, its buffers are placed on the wires, and the router routes the
-signal nets around it. The procedures are in ``flow/trunk_draw.tcl``. The
-trial ran in scratch sessions on r23's guide checkpoint
-(``build/route/nagoya_bps_global.odb``). The flow's stage scripts were not
-changed.
+signal nets around it. The procedures were in ``flow/trunk_draw.tcl``
+(last at commit ``19c70be``). The trial ran in scratch sessions on r23's
+guide checkpoint (``build/route/nagoya_bps_global.odb``). The flow's stage
+scripts were not changed.
 
 How a net is drawn
 ------------------

@@ -148,7 +148,8 @@ What failed or was not checked
 
 * The clock and route stage changes were not kept in the flow, because
   the route stage fails with them. They stay in the commits named above,
-  and ``flow/trunk_draw.tcl`` keeps the drawing procedures.
+  and ``flow/trunk_draw.tcl`` at ``19c70be`` keeps the drawing procedures.
+  The file left the flow folder after r35, since no stage sources it.
 * The route stage failed in its first trim round, so there is no routed
   database, and the ECO and final stages, sign-off and the Makefile's
   ``clock_routes`` and ``clock_latency_routed`` targets were not run. The
