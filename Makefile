@@ -79,10 +79,10 @@ $(BUILD)/scan/inputs.sha: $(PLACE) FORCE
 	@$(STAMP) $@ flow/scan.tcl flow/common.tcl $(SDC) $(PLACE)
 
 $(BUILD)/cts/inputs.sha: $(SCAN) $(GRADE) FORCE
-	@$(STAMP) $@ flow/cts.tcl flow/corners.tcl flow/clock_nets.tcl flow/clock_trunk.tcl flow/trunk_route.tcl flow/trunk_pins.tcl flow/common.tcl $(SDC) $(SCAN) $(GRADE) $(GRADE_VIEWS)
+	@$(STAMP) $@ flow/cts.tcl flow/corners.tcl flow/clock_nets.tcl flow/clock_trunk.tcl flow/common.tcl $(SDC) $(SCAN) $(GRADE) $(GRADE_VIEWS)
 
 $(BUILD)/route/inputs.sha: $(CTS) FORCE
-	@$(STAMP) $@ flow/route.tcl flow/route_detail.tcl flow/route_trim.tcl flow/trunk_route.tcl flow/trunk_pins.tcl flow/corners.tcl flow/clock_nets.tcl flow/common.tcl $(SDC) $(CTS) $(GRADE_VIEWS)
+	@$(STAMP) $@ flow/route.tcl flow/route_trim.tcl flow/trunk_route.tcl flow/corners.tcl flow/clock_nets.tcl flow/common.tcl $(SDC) $(CTS) $(GRADE_VIEWS)
 
 $(BUILD)/eco/inputs.sha: $(ROUTE) FORCE
 	@$(STAMP) $@ flow/eco.tcl flow/eco_route.tcl flow/corners.tcl flow/common.tcl $(SDC) $(ROUTE) $(GRADE_VIEWS) -- ECO_FORCE_HOLD=$(ECO_FORCE_HOLD)
@@ -125,10 +125,8 @@ $(CTS): $(BUILD)/cts/inputs.sha
 # The router can write a congestion report under a name read from freed
 # memory (flow/route.tcl), so the stage runs in its own build folder to keep
 # any such file out of the checkout.
-# The detailed route runs in a second session, after the trunk's own pass.
 $(ROUTE): $(BUILD)/route/inputs.sha
 	cd $(BUILD_DIR)/route && $(OPENROAD) -log route.log $(CURDIR)/flow/route.tcl
-	cd $(BUILD_DIR)/route && $(OPENROAD) -log route_detail.log $(CURDIR)/flow/route_detail.tcl
 
 # One session a mode: the functional mode, then the shift mode's hold. A
 # session that changes nothing copies its input, with the input's date.

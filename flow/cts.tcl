@@ -310,28 +310,6 @@ foreach net $ndr_nets {
 }
 puts "cts: clock_trunk rule on [llength $ndr_nets] nets"
 
-# Trunk pins clear of the straps
-# The route stage routes the trunk nets first with met4 and met5 as the only
-# routing layers, so each pin reaches its wire by a via stack straight up,
-# and a stack under a met4 strap has nowhere to go. Cells on trunk nets are
-# moved clear of the straps (flow/trunk_pins.tcl) and made firm, so that
-# the route stage's repair leaves them there.
-source [file join [file dirname [info script]] trunk_route.tcl]
-source [file join [file dirname [info script]] trunk_pins.tcl]
-set moved [place_clear_of_straps $ndr_nets]
-check_placement -verbose
-set firm 0
-foreach net $ndr_nets {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
-            $inst setPlacementStatus FIRM
-            incr firm
-        }
-    }
-}
-puts "cts: [llength $moved] trunk cells moved clear of the met4 straps, $firm more made firm"
-
 write_db $out/$top.odb
 
 # Reports

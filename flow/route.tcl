@@ -1,4 +1,4 @@
-# Global routing, repair, antenna repair and the trunk's own routes
+# Global and detailed routing, with antenna repair
 source [file join [file dirname [info script]] common.tcl]
 set out $build/route
 file mkdir $out
@@ -11,7 +11,6 @@ proc elapsed {step} {
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] trunk_route.tcl]
-source [file join [file dirname [info script]] trunk_pins.tcl]
 read_db $build/cts/$top.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -155,12 +154,6 @@ elapsed "antenna repair"
 # has room for both. Where the rule does not fit, the router relaxes it
 # (GRT-0273) and the detailed router must then find room, so those nets are
 # listed.
-#
-# The antenna repair's diodes on trunk nets are moved clear of the met4
-# straps here, as the clock stage did for the trunk cells (see Trunk first
-# below).
-set moved [place_clear_of_straps [dict keys $trunk_rules]]
-puts "route: [llength $moved] cells on trunk nets moved clear of the met4 straps"
 write_guides $out/signal.guide
 dict for {net rule} $trunk_rules {
     $net setNonDefaultRule $rule
@@ -208,45 +201,170 @@ read_guides $out/route.guide
 write_db $out/${top}_global.odb
 elapsed "trunk route"
 
-# Met5 closed to signal nets
+# Detailed route
 # The detailed router takes one layer range for all nets, so it gets met5,
 # and met5 is closed to signal nets by blockages around the trunk's guides
-# (flow/trunk_route.tcl). The blockages stay for every detailed route of
-# the stage, in which the trunk nets keep their guides, and the detail
-# session takes them off at its end.
+# (flow/trunk_route.tcl). The blockages are made once and stay for every
+# later round of this session, in which the trunk nets keep their guides.
+set route_options [list -output_drc $out/drc.rpt -verbose 1]
+set_routing_layers -signal met1-met5 -clock met4-met5
+file delete $out/drc.rpt
 set met5_blockages [close_met5 $trunk_rules]
 puts "route: met5 closed to signal nets by [llength $met5_blockages] blockages"
+detailed_route {*}$route_options
+write_db $out/${top}_detailed.odb
+elapsed "detailed route"
 
-# Trunk first
-# The detailed router's search leaves the guides at no cost, so with every
-# layer open it joins trunk pins to the trunk by met1 to met3 runs, even
-# with the trunk alone on the block (r19). The trunk nets are therefore
-# routed first, alone, with met4 and met5 as the only routing layers, so
-# that every pin reaches its wire by a via stack straight up. The clock
-# stage moved their cells clear of the met4 straps for that. Every other
-# net is special and without guides for this pass and gets its guides back
-# after it. The detailed router reads which nets are special only in its
-# first run of a session, so the main pass runs in a session of its own
-# (flow/route_detail.tcl), which routes the signal nets round the trunk and
-# clears what this pass left.
-set held {}
-foreach net [[ord::get_db_block] getNets] {
-    if {![dict exists $trunk_rules $net] && ![$net isSpecial]} {
-        dict set held $net [guide_lines $net]
-        $net setSpecial
-        $net clearGuides
+# Detailed route with a guide fallback
+# Where the detailed router cannot join a net's guides (DRT-0218), that net
+# gets guides over the box of its pins on met1 to met5 and the route is run
+# again.
+proc route_checked {} {
+    global route_options
+    for {set attempt 0} {$attempt < 3} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_options} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {![regexp {Guide is not connected to design for net (\S+)} "$log $message" -> name]} {
+            error $message
+        }
+        set net [[ord::get_db_block] findNet $name]
+        puts "route: guides of $name not joined, replaced by its pin box"
+        replace_guides $net [pin_box_guides $net]
     }
+    error "route: detailed route stopped on guides three times"
 }
-# Alone on the block, the trunk came to 47 router violations after seven
-# iterations and 20 after ten, and the eighth took six times as long as
-# the seventh, so the pass stops after eight.
-set trunk_route_iterations 8
-set_routing_layers -signal met4-met5 -clock met4-met5
-detailed_route -output_drc $out/drc_trunk.rpt -verbose 1 -droute_end_iter $trunk_route_iterations
-dict for {net lines} $held {
-    $net clearSpecial
-    replace_guides $net $lines
+
+# Antenna rounds
+# Each repair after detailed routing costs another detailed route. The
+# global grid must reach met5 here, where the trunk wires lie (the router
+# aborts on wires above it), and overflow is allowed, which the detailed
+# router then clears. Every net keeps its guides, so that the trim below
+# holds (see the clock trim), and a new diode is joined to them by a stack.
+#
+# In an antenna round the router can run a net that has just got a diode
+# over met5 (three nets in r11), following a met5 guide from the round's
+# global route (two of them again after a reroute in r12). Those guides
+# are moved to met3 after each round. Any net still found above met4 loses
+# its wires and is routed again in this session, since a new session stops
+# on pin access (DRT-1231).
+proc antenna_rounds {limit} {
+    global signal_layers route_options trunk_rules
+    set rounds 0
+    while {[check_antennas] && $rounds < $limit} {
+        set kept [save_guides [routed_nets]]
+        set_routing_layers -signal $signal_layers -clock met4-met5
+        repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 1 -ratio_margin 30 -allow_congestion
+        lassign [restore_guides $kept] diodes moved
+        puts "route: antenna round, $diodes nets with new diodes, $moved pins moved, [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
+        set_routing_layers -signal met1-met5 -clock met4-met5
+        route_checked
+        incr rounds
+    }
+
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set high [signal_nets_above [lindex [split $signal_layers -] end] $trunk_rules]
+        puts "route: [llength $high] signal nets with wires above the signal layers"
+        if {![llength $high]} {
+            break
+        }
+        lower_signal_guides $trunk_rules
+        foreach net $high {
+            odb::dbWire_destroy [$net getWire]
+        }
+        route_checked
+    }
+    return $rounds
 }
-unset held
-write_db $out/${top}_trunk.odb
-elapsed "trunk detailed route"
+
+set rounds [antenna_rounds 3]
+elapsed "antenna rounds after detailed route: $rounds"
+
+# Clock trim
+# On placement estimates the routed tree of r12 came to 3.58 ns insertion
+# and 0.93 ns skew, against 3.02 and 0.52 ns at the clock stage, because
+# its routed nets carry 1.3 to 2.4 times the estimated wire capacitance.
+# The clock buffer sizes are therefore chosen again on extracted wires, in
+# a session of its own (flow/route_trim.tcl) on the database just written,
+# since extraction in this session would drop the router's patches. The
+# same session sizes up the data drivers of nets whose extracted slew is
+# near the limit. The new sizes are put in here, where the detailed router
+# keeps its pin access, with an incremental global route as in the antenna
+# rounds. The trunk nets keep their guides, because with new ones they were
+# routed again along other paths and one tap net fell from 0.34 pF to
+# 0.11 pF, which left its sinks 0.24 ns early (r14).
+# Signal nets keep their guides as well, since the trim sized their
+# drivers for the wires that it measured. In r21 a net whose cells had not
+# changed came out of the first trim round 1.4 mm long around a macro,
+# where it had been 0.8 mm, and its driver ended 0.21 ns over the
+# transition limit at the largest size. A net with a new diode keeps its
+# guides too, since in r22 a rib that took new guides with its diodes left
+# the met5 windows and came out 0.4 ns late.
+# The trim comes after the antenna rounds, which reroute the nets that get
+# diodes (one tap net fell from 0.35 pF to 0.11 pF after the trim in r15),
+# and a second round trims what the first one's routes and antenna rounds
+# changed.
+set block [ord::get_db_block]
+for {set round 1} {$round <= 2} {incr round} {
+    write_db $out/$top.odb
+    set trim_log [exec openroad -exit -no_splash -threads $threads -log $out/trim_$round.log \
+        [file join [file dirname [info script]] route_trim.tcl] 2>@1]
+    puts [join [regexp -all -inline -line {^trim:.*$} $trim_log] "\n"]
+    set channel [open $out/trim.txt]
+    set resized [string trim [read $channel]]
+    close $channel
+    if {![llength $resized]} {
+        break
+    }
+
+    set firm {}
+    set kept [save_guides [routed_nets]]
+    set_routing_layers -signal $signal_layers -clock met4-met5
+    global_route -start_incremental
+    foreach {name master} $resized {
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            lappend firm $inst
+            $inst setPlacementStatus PLACED
+        }
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    }
+    detailed_placement
+    foreach inst $firm {
+        $inst setPlacementStatus FIRM
+    }
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion
+    lassign [restore_guides $kept] new_pins moved
+    puts "route: trim round $round, [expr {[llength $resized] / 2}] cells resized, $moved pins moved, [llength [lower_signal_guides $trunk_rules]] signal nets with met5 guides moved to met3"
+    set_routing_layers -signal met1-met5 -clock met4-met5
+    route_checked
+    set rounds [antenna_rounds 2]
+    elapsed "trim round $round, antenna rounds after it: $rounds"
+}
+
+open_met5 $met5_blockages
+check_antennas -report_file $out/antenna.rpt
+
+set markers 0
+if {[file exists $out/drc.rpt]} {
+    set channel [open $out/drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+puts "route: $markers router violations"
+
+report_design_area
+report_wire_length -net * -detailed_route -summary
+
+# The database is written before extraction, which drops the router's
+# patches.
+write_db $out/$top.odb
+
+# Extraction
+extract_corners $out
+write_timing $out route extracted
+elapsed "extraction"

@@ -1,28 +1,17 @@
-# Trunk routing helpers, shared by the clock, route and ECO stages
-
-# Supply wires on one layer
-proc supply_boxes {layer_name} {
-    set block [ord::get_db_block]
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    set boxes {}
-    foreach supply {VPWR VGND} {
-        foreach swire [[$block findNet $supply] getSWires] {
-            foreach box [$swire getWires] {
-                if {![$box isVia] && [$box getTechLayer] eq $layer} {
-                    lappend boxes $box
-                }
-            }
-        }
-    }
-    return $boxes
-}
+# Trunk routing helpers, shared by the route and ECO stages
 
 # Horizontal met5 supply straps, as sorted {bottom top} spans
 proc met5_straps {} {
+    set block [ord::get_db_block]
+    set met5 [[ord::get_db_tech] findLayer met5]
     set straps {}
-    foreach box [supply_boxes met5] {
-        if {[$box getDX] > [$box getDY]} {
-            dict set straps [list [$box yMin] [$box yMax]] 1
+    foreach supply {VPWR VGND} {
+        foreach swire [[$block findNet $supply] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [$box getTechLayer] eq $met5 && [$box getDX] > [$box getDY]} {
+                    dict set straps [list [$box yMin] [$box yMax]] 1
+                }
+            }
         }
     }
     return [lsort -integer -index 0 [dict keys $straps]]
