@@ -321,8 +321,8 @@ not through the planes. The exact-pair check turns itself on again at 2 or
 3 candidates.
 
 The table below gives each finding's test or run on the routed block of
-r34 (runs/r34_spine_inverters.rst), ``make signoff`` from a clean checkout
-of ``e5f8d8e``, unless another run is named.
+r36 (runs/r36_spine_gap_run.rst), ``make signoff`` from a clean checkout
+of ``1a42231``, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -343,21 +343,26 @@ of ``e5f8d8e``, unless another run is named.
      - pass: seven macros, 60 um apart, 46.0% starting utilization
      - ``make check_floorplan``
    * - DR8, R16, R17
-     - pass: insertion delay 3.399 ns and skew 0.504 ns over every sink at
+     - pass: insertion delay 3.391 ns and skew 0.508 ns over every sink at
        the slow corner with aging and extracted parasitics, six stages, and
-       the worst clock pin at 0.500 ns, with the spine driven from its
-       middle by two clkinv_16 that the root feeds (r32: 0.540 ns with one
+       the worst clock pin at 0.471 ns, with the spine driven from its
+       middle by two clkinv_16 that the root feeds and lying on met4 and
+       met5 from end to end (r34: 0.500 ns with the riser partly on met2;
+       r32: 0.540 ns with one
        clkinv_16 on the whole spine; r30: 0.510 ns with the spine cut in
        two; r33: the latest sink at 3.519 ns with a clkbuf_16 stage added)
      - ``make clock_latency_routed``
    * - DR9
-     - no t9 or t10 path at one candidate; setup met by +0.705 ns
+     - no t9 or t10 path at one candidate; setup met by +0.697 ns
      - sign-off ``slack``
    * - DR10, R9
-     - **miss**: 220 of 3,728 trunk segments off met4 and met5; the
+     - **miss**: 190 of 3,817 trunk segments off met4 and met5; the
        router's check is clean. The drawn trunk left 35 of 2,358 at its
        first detailed route in the flow's route stage (r29), which then
-       failed in the trim's redraw, so it is not in the flow.
+       failed in the trim's redraw. The trunk routed first and alone on
+       met4 and met5 left none (r38), but the main detailed route routed it
+       again with every layer open (155), and that stage stopped in its
+       trim. Neither is in the flow.
      - ``make clock_routes``, sign-off ``routing``
    * - R1, R2, R4, R5
      - pass
@@ -401,13 +406,14 @@ of ``e5f8d8e``, unless another run is named.
        r34 it landed an antenna diode that the route stage had left out
      - r24, r28, r34
    * - R13
-     - r34 is ``make signoff`` from a clean checkout of the release commit
+     - r36 is ``make signoff`` from a clean checkout of the release commit
        that the README names, with SIGNOFF PASS
-     - r34
+     - r36
    * - R14
      - pass: r31's, r32's and r34's records hold the worst setup path of
-       each mode and the worst hold path as sign-off printed them
-     - r31, r32, r34
+       each mode and the worst hold path as sign-off printed them; r36's
+       record names its worst hold path
+     - r31, r32, r34, r36
    * - R15
      - open until the drawn trunk is in the flow
      -
@@ -438,5 +444,9 @@ otherwise empty block, the trunk still left 376 segments off met4 and met5
 (runs/r19_trunk_alone.rst), and neither obstructions on the lower layers
 nor half the met5 straps removed brought it much below that. The router
 prefers met3 for short east-west joins at the trunk buffers and has no
-layer range for one net, so the fix is to draw the tap and rib wires by
-script, as the spine is.
+layer range for one net. Its search gives leaving the guides no cost, so
+guides cannot hold the trunk either. A run of the router with met4 and
+met5 as the only layers does hold it, and r38 routed the trunk that way
+first, with no segment off the rule, but the main pass after it must then
+hold those wires as well (runs/r38_trunk_first_two_sessions.rst). Drawing
+the tap and rib wires by script is the other fix.

@@ -10,15 +10,16 @@ team needs to place, supply, clock and time it. Port behaviour is in
 doc/interface.rst.
 
 The block is **not signed off**, although sign-off passes, because one of
-the project's own checks fails (see Known misses). The release run is r34,
-``make signoff`` from a clean checkout of commit ``e5f8d8e`` (release 1.3).
+the project's own checks fails (see Known misses). The release run is r36,
+``make signoff`` from a clean checkout of commit ``1a42231`` (release 1.4).
 Pins, outline, supply and scan chains are the same as in r28, the run of
 release 1.0, and the tables below that name r28 were measured there. Since
 then the routed block changed through SRAM read buffers, repair, driver
-sizes and, in r34, the top of the clock tree, where the spine is now driven
-from its middle. r34's own figures are given where they are known. At ss
-its ``core_clk`` arrivals run from 2.895 to 3.399 ns (skew 0.504 ns),
-against 2.495 to 3.395 ns in r28. The mean arrival and the ff arrivals
+sizes and, in r34 and r36, the top of the clock tree, where the spine is
+now driven from its middle and runs on met4 and met5 from end to end.
+r36's own figures are given where they are known. At ss its ``core_clk``
+arrivals run from 2.883 to 3.391 ns (skew 0.508 ns), against 2.495 to
+3.395 ns in r28. The mean arrival and the ff arrivals
 were not measured again.
 
 Hand-off views
@@ -273,7 +274,7 @@ to one period of the synchronizer's clock.
 Known misses
 ------------
 
-r34's sign-off gave SIGNOFF PASS. This miss of the project's own checks
+r36's sign-off gave SIGNOFF PASS. This miss of the project's own checks
 remains:
 
 .. list-table::
@@ -283,14 +284,14 @@ remains:
      - Figure
      - Effect on integration
    * - Clock trunk segments off met4 and met5 (``make clock_routes``)
-     - 220 of 3,728 (r34)
+     - 190 of 3,817 (r36)
      - The trunk rule is not met on those short hops. They are in the
        extracted parasitics, so the arrivals above include them.
 
-Sign-off's checks all passed, among them setup (+0.705 ns) and hold
-(+0.009 ns) over both modes and every corner, every transition and load
+Sign-off's checks all passed, among them setup (+0.697 ns) and hold
+(+0.008 ns) over both modes and every corner, every transition and load
 limit, routing, DRC, LVS, antennas and IR drop. The worst clock pin is at
-0.500 ns, exactly the grade's limit.
+0.471 ns against the grade's 0.5 ns.
 
 Estimates and open points
 -------------------------
@@ -312,8 +313,8 @@ These figures are estimates:
 * The model has one clock-to-output value, the late one, and uses it for
   hold too. Hold at the block's outputs therefore reads 0.26 to 0.72 ns
   better in the parent than it is (r26, on r23's views). Take hold at the
-  outputs from the block's sign-off, which meets hold with +0.009 ns or
-  more at every corner in r34.
+  outputs from the block's sign-off, which meets hold with +0.008 ns or
+  more at every corner in r36.
 
 These were not checked:
 
@@ -322,7 +323,7 @@ These were not checked:
 * The setup comparison of model and sign-off at each interface was
   repeated on r31's views (runs/r31_release_candidate.rst), with
   residuals of 0.11 ns or less, and r32's views read within 4 ps of r31's
-  (runs/r32_release.rst). Neither was repeated on r34's views. The hold
+  (runs/r32_release.rst). Neither was repeated on r34's or r36's views. The hold
   comparison was not made after r23, so the 0.26 to
   0.72 ns above are r23's.
 * The abstract has not been compared with the GDS by an LVS or DRC run of a

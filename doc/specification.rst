@@ -353,14 +353,17 @@ present split drops the trunk repeater, so the root drives riser and feed
 (about 0.32 pF of wire in r33) and two clkinv_16 inputs, and each spine
 driver one half (0.21 and 0.31 pF in r33). Routed and extracted, the root
 carries 0.40 pF and the spine halves 0.20 and 0.31 pF. After the route
-trim every sink is at 2.895 to 3.399 ns, and the worst clock pin is the
-east spine driver's input at 0.500 ns, exactly at the limit
-(runs/r34_spine_inverters.rst). The router left 111 um of the riser on
+trim every sink was at 2.895 to 3.399 ns in r34, and the worst clock pin
+was the east spine driver's input at 0.500 ns, exactly at the limit
+(runs/r34_spine_inverters.rst). The router had left 111 um of the riser on
 met2 and 60 um of the east half on met3, which add resistance in front of
-the spine drivers. Keeping the spine's met5 gap for the spine and offering
-the lower layers only beside a pin cleared both at the first detailed
-route of r35, but that run stopped on a router fault before extraction
-(runs/r35_spine_gap.rst), so it is not in the flow.
+the spine drivers. The route stage now keeps the spine's met5 gap for the
+spine, turning another trunk net's met5 guide there into met4 with met5 in
+the next gap, and a spine pin's guide stack offers met1 to met3 only
+within one global routing cell of the pin. In r36 the riser and both halves
+lie on met4 and met5 from end to end, every sink is at 2.883 to 3.391 ns,
+and the worst clock pin is a matching buffer's input at 0.471 ns
+(runs/r36_spine_gap_run.rst).
 
 The 308 clock gates of the RTL are cloned so that each copy drives at most
 six registers within 80 um, because an sdlclkp_4 keeps the 150 ps typical
@@ -379,9 +382,18 @@ The targets at the slow corner with aging are an insertion delay of at most
 The router does not keep the trunk on met4 and met5. Up to r23 it left 455
 of 4,873 trunk segments on met1 to met3, mostly short hops between a buffer
 pin and the nearest trunk wire, even with the trunk routed alone
-(runs/r19_trunk_alone.rst), and r34 left 220 of 3,728. A drawn trunk is the
-method left. Every buffer above the leaf level, and every leaf buffer, is
-placed directly under the spine, rib or met5 branch that feeds it, so that
+(runs/r19_trunk_alone.rst), and r36 left 190 of 3,817. The detailed
+router's search gives leaving the guides no cost, so guides do not hold
+the trunk, and only its routing layer range does, which is one range for
+all the nets of a run. Routed first and alone with met4 and met5 as the
+only routing layers, with every cell on a trunk net moved clear of the
+met4 straps, the trunk left no segment off the rule in r38. The main
+detailed route that followed routed much of it again with every layer
+open (155 segments off the rule), so the trunk must be held through that
+pass, and the stage then stopped in its trim on the clock pin's net
+(runs/r38_trunk_first_two_sessions.rst). It is not in the flow. A drawn
+trunk is the other method left. Every buffer above the leaf level, and
+every leaf buffer, is placed directly under the spine, rib or met5 branch that feeds it, so that
 its input pin reaches the wire by a via stack within the two global routing
 cells that count as pin access, and the met4 and met5 wires are written by
 script from the tree at the rule's width. It is not in the flow, and its

@@ -376,6 +376,41 @@ reports after the stage, macros included, and utilization is over the core.
      - riser and east half spine on met4 and met5 at the first detailed
        route; 205 trunk segments off the rule there (206 in r34); flow
        change reverted
+   * - r36
+     - release 1.4, the r35 guide change with the congestion report names
+       held for the session; ``make signoff`` from a clean clone of
+       ``1a42231``
+     - GDS, views, full sign-off
+     - 0 (+0.697)
+     - 0
+     - +0.008 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS; clock check passes (3.391 ns, skew 0.508 ns,
+       transition 0.471 ns); clock routes fail (190 segments); 8,789 s
+   * - r37
+     - trunk nets routed first with met4 and met5 alone, trunk cells
+       clear of the met4 straps; ``make signoff`` from a clean clone of
+       ``60b2db0``
+     - route, main detailed route; stopped on DRT-0218
+     -
+     -
+     -
+     -
+     -
+     - trunk pass at 21 violations; the main pass in the same session
+       still read the signal nets as special
+   * - r38
+     - r37 with the main detailed route in a second session;
+       ``make signoff`` from a clean clone of ``0ed5563``
+     - route, first trim round; stopped on the trim's SPEF
+     - 0 (global route)
+     - 0
+     -
+     - 0
+     - 0 (first detailed route)
+     - trunk pass: 0 of 3,756 segments off the rule; after the main
+       pass 155 of 3,726; flow change reverted
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
@@ -391,10 +426,11 @@ r23_met5_closed_guides_kept.rst, r24_eco_forced_buffer.rst,
 r25_drawn_trunk.rst, r26_views_readback.rst, r27_outline.rst,
 r28_release.rst, r29_drawn_trunk_flow.rst, r30_spine_cut.rst,
 r31_release_candidate.rst, r32_release.rst, r33_spine_middle.rst,
-r34_spine_inverters.rst and r35_spine_gap.rst. The
+r34_spine_inverters.rst, r35_spine_gap.rst, r36_spine_gap_run.rst,
+r37_trunk_first.rst and r38_trunk_first_two_sessions.rst. The
 r10 figures are at global route, flush rows first.
 
-``runs/signoff.csv`` holds the main figures of r34. It is written by
+``runs/signoff.csv`` holds the main figures of r36. It is written by
 ``signoff run signoff/nagoya_bps.toml --record``, here through
 ``make signoff SIGNOFF_FLAGS=--record``, and sign-off's ``record`` check
 compares each later run with it.
