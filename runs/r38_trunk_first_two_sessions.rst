@@ -54,7 +54,33 @@ The trunk-first flow was taken out again, so the flow is r36's. Two steps
 are left for it. The trunk must be held through the main pass, as the ECO
 stage holds nets (special wiring in a session of its own, copied back as
 regular wires with the rule), and the clock pin's net must be left to the
-main pass or its connection list explained.
+main pass or its connection list explained. A probe of the first step is
+below.
+
+Probe: the trunk held through the main pass
+-------------------------------------------
+
+A scratch session read r38's trunk database, turned the wires of the 252
+trunk nets into special wiring as the ECO stage's routing session does,
+marked the nets special and cleared their guides. A second session read
+that database and ran the main detailed route as ``flow/route_detail.tcl``
+does. With the trunk's guides kept, that route stopped at once on
+DRT-0218 for ``core_clk``, and with them cleared it ran:
+
+.. code-block:: text
+
+   #stdCellPinCnt         = 134386
+   [INFO DRT-0199]   Number of violations = 29399.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 03:02:28, elapsed time = 00:27:23, memory = 4392.31 (MB), peak = 4761.48 (MB)
+   [ERROR DRT-0300] Preferred access point is not found
+
+The signal nets routed round the held trunk to no violation in 14
+iterations and 27 minutes, and the router then stopped while writing its
+result. The ECO stage's routing session, which holds nets in the same way,
+reads a DEF and not a database, and that is the form to try next. The
+probe did not reach the step that turns the held wires back into regular
+wires for extraction.
 
 Not checked
 -----------
