@@ -379,28 +379,30 @@ of twice minimum width and spacing (met4 0.60 um and 0.60 um, met5 3.20 um and 3
 The targets at the slow corner with aging are an insertion delay of at most
 3.5 ns and a skew of at most 0.6 ns over flip-flops and macro clock pins.
 
-The router does not keep the trunk on met4 and met5. Up to r23 it left 455
-of 4,873 trunk segments on met1 to met3, mostly short hops between a buffer
-pin and the nearest trunk wire, even with the trunk routed alone
+The router does not keep the trunk on met4 and met5 by itself. Up to r23 it
+left 455 of 4,873 trunk segments on met1 to met3, mostly short hops between
+a buffer pin and the nearest trunk wire, even with the trunk routed alone
 (runs/r19_trunk_alone.rst), and r36 left 190 of 3,817. The detailed
 router's search gives leaving the guides no cost, so guides do not hold
-the trunk, and only its routing layer range does, which is one range for
-all the nets of a run. Routed first and alone with met4 and met5 as the
-only routing layers, with every cell on a trunk net moved clear of the
-met4 straps, the trunk left no segment off the rule in r38. The main
-detailed route that followed routed much of it again with every layer
-open (155 segments off the rule), so the trunk must be held through that
-pass, and the stage then stopped in its trim on the clock pin's net
-(runs/r38_trunk_first_two_sessions.rst). It is not in the flow. A drawn
-trunk is the other method left. Every buffer above the leaf level, and
-every leaf buffer, is placed directly under the spine, rib or met5 branch that feeds it, so that
-its input pin reaches the wire by a via stack within the two global routing
-cells that count as pin access, and the met4 and met5 wires are written by
-script from the tree at the rule's width. It is not in the flow, and its
-procedures stay in the history (``flow/trunk_draw.tcl`` at commit
-``19c70be``). In r29 it left 35 of 2,358 segments off the rule at the first
-detailed route, and the route stage then ran out of memory when the trim's
-redraw left 14 nets to pin-box guides (runs/r29_drawn_trunk_flow.rst).
+the trunk, and only a closed layer does. Routed first and alone with met1
+to met3 closed to it by routing obstructions everywhere except windows of
+3 um round its pins, and with every cell on a trunk net clear of the met4
+straps, the trunk left 1 of 3,568 segments off the rule and no router
+violation. The windows are much smaller than the two global routing cells
+(13.8 um) that the clock-route report counts as pin access, because a run
+may cross from one pin's window into another's. The signal nets must then
+be routed with the trunk's place held, which obstructions grown by the
+rule's extra spacing (0.3 um on met4, 1.6 um on met5) do, and the trunk
+nets whose cells the trim resizes must be routed again at the end with
+every other net held. That flow is on the branch ``trunk-windows`` and not
+in the release flow, because its first run had not finished
+(runs/r39_trunk_windows.rst). Before it, routing the trunk first with
+met4 and met5 as its only layers left every segment on the rule, but the
+main detailed route routed much of it again with every layer open
+(runs/r38_trunk_first_two_sessions.rst), and a trunk drawn by script left
+35 of 2,358 segments off the rule at its first detailed route
+(runs/r29_drawn_trunk_flow.rst). The drawing procedures stay in the
+history (``flow/trunk_draw.tcl`` at commit ``19c70be``).
 
 Floorplan
 ---------

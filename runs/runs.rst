@@ -411,6 +411,19 @@ reports after the stage, macros included, and utilization is over the core.
      - 0 (first detailed route)
      - trunk pass: 0 of 3,756 segments off the rule; after the main
        pass 155 of 3,726; flow change reverted
+   * - r39
+     - trunk first with met1 to met3 closed outside 3 um pin windows, held
+       by obstructions for the signal routes, resized cells' trunk nets
+       routed again last; ``make signoff`` in a clean clone of the branch
+       ``trunk-windows``, taken up again after each fix
+     - route, last session's first signal pass (not finished)
+     - 0 (global route)
+     - 0
+     -
+     - 0
+     - 16 (signal routes, beside the held trunk)
+     - trunk pass: 1 of 3,568 segments off the rule, no violation; not in
+       the release flow
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
@@ -427,7 +440,8 @@ r25_drawn_trunk.rst, r26_views_readback.rst, r27_outline.rst,
 r28_release.rst, r29_drawn_trunk_flow.rst, r30_spine_cut.rst,
 r31_release_candidate.rst, r32_release.rst, r33_spine_middle.rst,
 r34_spine_inverters.rst, r35_spine_gap.rst, r36_spine_gap_run.rst,
-r37_trunk_first.rst and r38_trunk_first_two_sessions.rst. The
+r37_trunk_first.rst, r38_trunk_first_two_sessions.rst and
+r39_trunk_windows.rst. The
 r10 figures are at global route, flush rows first.
 
 ``runs/signoff.csv`` holds the main figures of r36. It is written by

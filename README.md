@@ -78,7 +78,12 @@ Open, one own check in `signoff/pending`:
   on the rule (r38). The main detailed route then routed much of the trunk
   again with every layer open (155 segments off the rule), and the stage
   stopped in its trim on the clock pin's net (runs/r38_trunk_first_two_sessions.rst).
-  Neither is in the flow.
+  The sixth closes met1 to met3 to the trunk outside 3 um windows round
+  its pins, which left 1 of 3,568 segments off the rule and no router
+  violation, and holds the trunk's place with obstructions while the
+  signal nets are routed. Its first run had not reached a routed database
+  (runs/r39_trunk_windows.rst), so it stays on the branch `trunk-windows`.
+  None of these is in the release flow.
 
 Hold is met by +0.008 ns, on a scan path across the two spine halves, and
 it rests on the extraction of this one route.
