@@ -126,16 +126,24 @@ The last session's first signal-first pass left 8 markers. Its first trunk
 pass routed the 126 trunk nets in 3.7 minutes with 2 violations left. The
 5,577 signal nets taken out round their windows came back to 50,543
 violations at the first iteration of their pass and 30,547 at the second,
-with every other net held, and that pass was still running when this
-record was written. A window of 4 um round 618 pins takes out far more
-nets than the trunk needs.
+with every other net held, and stalled near 700. It ended after its 30
+iterations with 629 markers. A window of 4 um round 618 pins takes out
+far more nets than the trunk needs.
+
+After that first pass, with every trunk wire in place, the clock-route
+report found 5 of 3,757 trunk segments off the rule, all on met3, on two
+nets (``clock_spine_east``, 7.4 and 11.0 um, and
+``clock_tap_2_north_gate_11``, up to 17.5 um). Those and two nets in the
+trunk pass's two violations went into a second pass, which took out 384
+signal nets and was still running when this record was written.
 
 Not checked
 -----------
 
-No route database, ECO, GDS or sign-off came out of r39, so its timing,
-clock, DRC and LVS figures are not known, and the clock-route report was
-run only on the trunk database. The 3 um windows were not tried on another
+No finished route database, ECO, GDS or sign-off came out of r39 by the
+time of writing, so its timing, clock, DRC and LVS figures are not known.
+The clock-route report ran on the trunk database and after the last
+session's first pass. The 3 um windows were not tried on another
 placement. The flow is not in the release flow.
 
 Next steps
