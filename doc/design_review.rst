@@ -120,10 +120,11 @@ column covers the finding. Bench runs are those of ``tb/nagoya_bps_tb.sv``
        so the write enable of 16 table flip-flops could fall inside their
        setup window. A core reset did the same to the ring node.
      - requirement
-     - The other domain's reset passes a synchronizer and two more
-       flip-flops and is used only as a synchronous clear. Request address
-       and data are not reset. After a core reset a request is ignored until
-       seen low.
+     - The ring's reset reaches the core side through a synchronizer and
+       two more flip-flops and is used only as a synchronous clear. The ring
+       node takes the core's reset through a synchronizer as a condition of
+       its handshake. Request address and data are not reset. After a core
+       reset a request is ignored until seen low.
      - Bench run ``ring_reset`` (core keeps running, tables read back
        unchanged); the crossings check on the netlist
    * - R3

@@ -61,13 +61,16 @@ Pixel stream (core_clk, west edge)
      - The block takes the pair offered in this cycle.
 
 A pair is transferred at a rising edge where ``pix_valid`` and ``pix_ready``
-are both high. ``pix_ready`` does not depend on ``pix_valid``. A line holds
-exactly 2048 pixels (1024 pairs) and a frame holds ``FRAME_LINES`` lines.
+are both high. ``pix_ready`` does not depend on ``pix_valid``, and an offer
+may be withdrawn (``pix_valid`` may fall again without a transfer). A line
+holds exactly 2048 pixels (1024 pairs) and a frame holds ``FRAME_LINES``
+lines.
 
 The block counts pairs and lines itself from the first ``pix_sof`` after it
 enters run. A transferred pair whose ``pix_sof`` or ``pix_eol`` disagrees with
-that count sets ``STATUS.FRAMING_ERROR``. The count is not changed by the
-markers, so the plane output keeps the frame format that the count gives.
+that count sets ``STATUS.FRAMING_ERROR``. Pairs dropped before that
+``pix_sof`` never set it. The count is not changed by the markers, so the
+plane output keeps the frame format that the count gives.
 
 Plane stream (core_clk, east edge)
 ----------------------------------
@@ -100,8 +103,9 @@ Plane stream (core_clk, east edge)
 
 A word is transferred at a rising edge where ``pln_valid`` and ``pln_ready``
 are both high. While ``pln_valid`` is high and ``pln_ready`` low, every
-``pln_*`` output holds its value. ``pln_valid`` does not depend on
-``pln_ready``.
+``pln_*`` output holds its value. While ``pln_valid`` is low, ``pln_sof``,
+``pln_eol``, ``pln_plane`` and ``pln_data`` may take any value.
+``pln_valid`` does not depend on ``pln_ready``.
 
 Each line is sent as four segments of 512 pixels, in pixel order. A segment is
 sent plane by plane, planes 0 to 31 in order (premodulator slots 0 to 15, then
@@ -139,7 +143,10 @@ Register ring (ring_clk, south edge)
 
 The ring has no flow control. Every valid word is taken. A packet is exactly
 16 words. Word 0 carries ``ring_in_start``, and the host may send packets back
-to back, word 0 of one right after word 15 of the last.
+to back, word 0 of one right after word 15 of the last. The node counts valid
+words, so idle cycles (``ring_in_valid`` low) may fall inside a packet.
+``ring_out_start`` and ``ring_out_word`` may take any value while
+``ring_out_valid`` is low.
 
 .. list-table:: Packet words
    :header-rows: 1
@@ -186,13 +193,14 @@ to back, word 0 of one right after word 15 of the last.
      - Must be zero. A packet with a non-zero field here is answered ``ERROR``.
 
 A node forwards every word of a packet after one register. A header with
-``HOP`` non-zero leaves with ``HOP`` less one and the node takes no other
-action on the packet. A header with ``HOP`` zero and ``DONE`` clear is for this
-node, which executes it and sets ``DONE``. A header with ``DONE`` set passes
-unchanged. Words that do not belong to a packet (after word 15, and before the
-first start after a ring reset) are dropped. A start always ends an unfinished
-packet, and the unfinished packet gets no reply. A packet cut after its word 2
-has already handed its request to the core, so the access is still done.
+``HOP`` non-zero leaves with ``HOP`` less one, whether ``DONE`` is set or not,
+and the node takes no other action on the packet. A header with ``HOP`` zero
+and ``DONE`` clear is for this node, which executes it and sets ``DONE``. A
+header with ``HOP`` zero and ``DONE`` set passes unchanged. Words that do not
+belong to a packet (after word 15, and before the first start after a ring
+reset) are dropped. A start always ends an unfinished packet, and the
+unfinished packet gets no reply. A packet cut after its word 2 has already
+handed its request to the core, so the access is still done.
 
 .. list-table:: Status word
    :header-rows: 1
@@ -214,7 +222,8 @@ has already handed its request to the core, so the access is still done.
      - ``ERROR``
      - Refused: a bad header or address, a write to a read-only register, an
        access that the present state forbids, a core reset during the
-       request, or no reply from the core by word 14.
+       request (see Resets of one domain), or no reply from the core by word
+       14.
 
 Reply slot
 ~~~~~~~~~~
@@ -268,12 +277,15 @@ answered ``ERROR``.
      - ``STATUS_CLEAR``
      - W
      -
-     - Writing 1 to bit 4 or 5 clears that sticky bit. Reads return 0.
+     - Writing 1 to bit 4 or 5 clears that sticky bit. An event in the cycle
+       of the clear wins, and the bit stays set. Reads return 0.
    * - ``0x0004``
      - ``COMMIT``
      - W
      -
-     - Writing 1 to bit 0 commits the shadow slot table. Reads return 0.
+     - Writing 1 to bit 0 commits the shadow slot table. A write with bit 0
+       clear is answered ``OK`` and has no effect, also while ``COMMITTED``.
+       Reads return 0.
    * - ``0x0008``, ``0x0009``
      - ``FRAME_PERIOD_LO``, ``_HI``
      - RW
@@ -283,7 +295,8 @@ answered ``ERROR``.
      - ``FRAME_LINES``
      - RW
      - 1080
-     - Lines per frame, bits 10:0, 1 to 2047.
+     - Lines per frame, bits 10:0, 1 to 2047. A write of 0 is taken and
+       counts 2048 lines.
    * - ``0x000C``, ``0x000D``
      - ``LOAD0``, ``RESET0``
      - RW
@@ -380,7 +393,8 @@ Which access is allowed when
 
 The level table and the maps are read by the solver on both SRAM ports in
 every cycle of run, so the ring can reach them only in hold. A refused access
-has no effect.
+has no effect, except a table write cut by a core reset (see Resets of one
+domain).
 
 Operation
 ---------
@@ -407,9 +421,15 @@ A write of 0 to ``CONTROL`` in run makes hold pending (``HOLD_PENDING``). The
 block goes on taking pairs until the last pair of the current frame (line
 ``FRAME_LINES`` - 1, pair 1023) has been taken, then holds ``pix_ready`` low.
 If no frame has started yet, it stops taking pairs at once. Once every taken
-pair has left as plane words, the block is in hold. Hold therefore never
-leaves a part of a frame inside the block, and the next frame after run starts
-on a clean line.
+pair has left as plane words, the block is in hold, with ``RUNNING`` and
+``HOLD_PENDING`` clear from the second ``core_clk`` edge after the last plane
+word is transferred. Hold therefore never leaves a part of a frame inside the
+block, and the next frame after run starts on a clean line.
+
+Hold pending ends only when the frame has been taken whole and has left as
+plane words. If the source stops inside the frame, or ``pln_ready`` stays
+low, hold stays pending, and a core reset is then the only way to hold. It
+also clears every register and the active table.
 
 Slot table commit
 ~~~~~~~~~~~~~~~~~
@@ -423,8 +443,9 @@ moves through the solver. If ``COMMITTED`` is set when the frame's first pair
 is taken, the check runs, and at the edge that registers that pair at stage t8
 a passing table is copied to the active table. That pair and every later one
 are scored with the new table and every earlier pair with the old one. A
-failing table is dropped and ``CHECK_FAILED`` set. A commit made after the
-first pair of a frame has been taken waits for the next frame.
+failing table is dropped and ``CHECK_FAILED`` set. ``COMMITTED`` clears, and
+``CHECK_FAILED`` is set for a failing table, at that same edge. A commit made
+after the first pair of a frame has been taken waits for the next frame.
 
 The check passes when, for every slot, ``DURATION`` is at least
 ``LOAD0 + RESET0`` and at least ``LOAD1 + RESET1``, and the sum of the 16
@@ -466,7 +487,9 @@ Throughput
 With ``pln_ready`` held high, the block takes one pair in every cycle of a
 frame (``pixels_per_cycle`` of at least 1.98 over a run of whole lines). With
 ``pln_ready`` low, ``pix_ready`` falls once the pairs in flight fill the
-block's buffers, and no pair is ever lost or repeated.
+block's buffers, and no pair is ever lost or repeated. How many pairs are
+taken before it falls is free. From an empty block it is a little over one
+line (1024 pairs), since the plane buffers hold one line.
 
 Resets of one domain
 --------------------
@@ -483,8 +506,12 @@ Resets of one domain
        asynchronous assertion until the block is in run again. Pairs and
        plane words in flight are dropped.
      - Keeps forwarding. A request in the core is answered ``ERROR``, never
-       lost and never repeated. A packet for this node while the core is in
-       reset is answered ``ERROR``.
+       lost and never repeated. A table write answered ``ERROR`` because of
+       a core reset may have been done: the entry holds the old or the new
+       word. A packet for this node that overlaps a core reset, from its
+       header to the core's answer, is answered ``ERROR``, or executed if the
+       core left reset before its request was raised. A packet whose header
+       arrives after ``core_rst_n`` has risen is executed.
    * - ``ring_rst_n`` low
      - Keeps running. A request that reached the core before the ring reset
        did is executed once, its reply is dropped, and nothing else reaches

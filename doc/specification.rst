@@ -283,11 +283,13 @@ The register ring is a daisy chain of 16-bit words on ``ring_clk``. The packet
 format and the reply slot are derived in the interface document. A request
 crosses to ``core_clk`` by a four-phase handshake through two-flop
 synchronizers, with its address and data held in the ring domain until the
-handshake returns to idle. Each domain's reset reaches the other through a
-synchronizer and two more flip-flops and is used there only as a synchronous
-clear, so a reset of one domain never disturbs a register of the running
-domain in its setup window. After a core reset the bridge ignores a request
-until it has seen the request low.
+handshake returns to idle. The core side takes the ring's reset through a
+two-flop synchronizer and two more flip-flops and uses it only as a
+synchronous clear, so a ring reset never disturbs a core register in its
+setup window. The ring node takes the core's reset through a two-flop
+synchronizer and uses it as a condition of its handshake, so it raises no
+request while it sees the core in reset. After a core reset the bridge
+ignores a request until it has seen the request low.
 
 Hold and run, the commit rule and the check are given in the interface
 document. Hold takes effect only at the end of a frame, after a full drain,
