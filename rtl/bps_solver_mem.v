@@ -32,12 +32,17 @@ module bps_solver_mem #(
 
     // Host access on port 0
     wire        host_level;
+    wire        host_level_write;
     wire        host_map;
     wire        host_map_write;
     wire [3:0]  host_mask;
     wire [31:0] host_wdata;
 
+    // Write enables take the host's request as well as tbl_write, which
+    // holds its last value through run. A core reset sets mem_host at once,
+    // and the tables must keep their contents through it.
     assign host_level = mem_host & tbl_req & ~tbl_map;
+    assign host_level_write = host_level & tbl_write;
     assign host_map = mem_host & tbl_req & tbl_map;
     assign host_map_write = host_map & tbl_write;
     assign host_mask = tbl_half ? 4'b1100 : 4'b0011;
@@ -49,7 +54,7 @@ module bps_solver_mem #(
     bps_sram_256x32 u_level_table (
         .clk    (clk),
         .cs0    (mem_host ? host_level : level_read0),
-        .we0    (mem_host & tbl_write),
+        .we0    (host_level_write),
         .wmask0 (host_mask),
         .addr0  (mem_host ? tbl_addr : level_addr0),
         .wdata0 (host_wdata),
@@ -67,7 +72,7 @@ module bps_solver_mem #(
     bps_sram_256x32 u_map0 (
         .clk    (clk),
         .cs0    (mem_host ? host_map : level_read0),
-        .we0    (mem_host & tbl_write),
+        .we0    (host_map_write),
         .wmask0 (host_mask),
         .addr0  (mem_host ? tbl_addr : level_addr0),
         .wdata0 (host_wdata),
@@ -99,7 +104,7 @@ module bps_solver_mem #(
             bps_sram_256x32 u_map (
                 .clk    (clk),
                 .cs0    (mem_host ? host_map_write : slot_read[SLOT]),
-                .we0    (mem_host & tbl_write),
+                .we0    (host_map_write),
                 .wmask0 (host_mask),
                 .addr0  (mem_host ? tbl_addr : slot_addr[8*SLOT +: 8]),
                 .wdata0 (host_wdata),
