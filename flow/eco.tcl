@@ -16,8 +16,9 @@ proc elapsed {step} {
     puts [format "eco: %s at %.1f min" $step [expr {([clock seconds] - $started) / 60.0}]]
 }
 
-# Margins: hold is repaired to 50 ps at the fast corner, since the
-# extraction here and sign-off's differ by a few tens of picoseconds.
+# Margins: a round runs whenever setup or hold is below its margin, and
+# hold is repaired to 50 ps at the fast corner, since the extraction here
+# and sign-off's differ by a few tens of picoseconds.
 set setup_margin 0.02
 set hold_margin 0.05
 
@@ -88,7 +89,7 @@ puts "eco: $mode mode, $violations antenna violations, [dict size $over_ratio] g
 if {$violations > 0 && ![dict size $over_ratio]} {
     error "eco: no gate pin found in $out/antenna_${mode}_before.rpt"
 }
-set timing_met [expr {$setup >= 0 && $hold >= 0 && $violators == 0}]
+set timing_met [expr {$setup >= $setup_margin && $hold >= $hold_margin && $violators == 0}]
 
 if {$timing_met && ![dict size $over_ratio] && !$force} {
     puts "eco: $mode mode needs no change"
@@ -162,12 +163,18 @@ if {$force} {
     # Hold left over
     # repair_timing can stop short of a few endpoints (RSZ-0064), such as a
     # scan input fed by its chain neighbour 0.35 ns earlier on the tree. Each
-    # gets a delay cell at its pin, where setup has a nanosecond to spare.
+    # endpoint still below the margin gets a delay cell at its pin, where
+    # setup has a nanosecond to spare.
     utl::redirectStringBegin
-    report_checks -path_delay min -format end -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0
+    report_checks -path_delay min -format end -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin
     set log [utl::redirectStringEnd]
     set mended 0
-    foreach {line name slack} [regexp -all -inline -line {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-\S+) \(VIOLATED\)} $log] {
+    set done {}
+    foreach {line name slack} [regexp -all -inline -line {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((?:VIOLATED|MET)\)} $log] {
+        if {$slack >= $hold_margin || [dict exists $done $name]} {
+            continue
+        }
+        dict set done $name 1
         set pin [get_pins $name]
         set setup [get_property $pin slack_max]
         if {$setup eq "INF" || $setup > 1.0} {
