@@ -21,6 +21,9 @@
             saved_level = m_level;
 
             // core reset while a request crosses to the core
+            // The last table access before run was a level-table write, so this reset takes
+            // the memories back to the host with the table write direction still set. Keep
+            // it so, because the SRAM model flags a write enable without chip select.
             src_gap_pct = 0;
             id = post_read(A_BLOCK_ID, 0, ST_ERROR);
             drive_core_reset(1'b0, 5.0, id, 3);

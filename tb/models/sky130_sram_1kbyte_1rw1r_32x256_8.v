@@ -32,6 +32,11 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
         din0_reg <= din0;
     end
 
+    // Write enable without select
+    always @(posedge clk0)
+        if (!web0 && csb0)
+            $error("%m: web0 low with csb0 high at %0t", $time);
+
     always @(posedge clk1) begin
         csb1_reg <= csb1;
         addr1_reg <= addr1;
