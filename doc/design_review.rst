@@ -310,6 +310,30 @@ column covers the finding. Bench runs are those of ``tb/nagoya_bps_tb.sv``
      - No change to the plan. The route stage repairs hold with margin and
        the ECO stage can now land a hold buffer (R12).
      - Sign-off ``slack`` in r27
+   * - R25
+     - The port-0 write enable of the level table and of every map copy was
+       ``mem_host & tbl_write``. ``tbl_write`` keeps the direction of the
+       last host access through run, and a core reset sets ``mem_host``
+       asynchronously, so after a host table write the enable rose at a
+       core reset in run, with chip select and address switching at the
+       same instant and no timing to the macro clock. A macro could write a
+       stale word that the tables must keep through the reset.
+     - requirement
+     - Each macro's write enable is its host select and ``tbl_write``, so it
+       is high only with its chip select for a host request (RTL freeze in
+       the specification). The bench's 256 x 32 model flags a write enable
+       without chip select at any clock edge.
+     - Bench run ``core_reset`` on the RTL and both netlists; its model
+       check fails on the earlier RTL
+   * - R26
+     - The ECO stage compared setup and hold with zero rather than with its
+       own margins, so it made no change while hold was +0.008 ns (r36) and
+       the 50 ps hold margin that it states was not carried to sign-off.
+     - target
+     - A round runs whenever setup is below 0.02 ns or hold below 0.05 ns,
+       and the delay cells that follow repair take every hold endpoint left
+       below the margin.
+     - The ECO stage's log and sign-off ``slack`` in r40
 
 Status at the chosen size
 -------------------------

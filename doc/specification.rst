@@ -550,7 +550,11 @@ simulation, equivalence, structure and crossing checks passed. A later
 change to ``rtl/`` needs a reason from a report, a review finding or a
 failing test, and is recorded in ``runs/runs.rst`` with that reason.
 
-One change has been made since. At commit ``08a3537`` the slot table's weight
-fields are stored only where ``CANDIDATES`` is above 1, because at one
-candidate they fed nothing but read-back (review finding R11). The RTL is
-frozen again there, and r27 is the first run on it.
+Two changes have been made since. At commit ``08a3537`` the slot table's
+weight fields are stored only where ``CANDIDATES`` is above 1, because at one
+candidate they fed nothing but read-back (review finding R11), and r27 is the
+first run on it. At commit ``dfd8bf1`` the port-0 write enable of the level
+table and of every map copy takes the host's table request as well as
+``tbl_write``, because a core reset in run could raise it with no request
+(review finding R25, and the bench's SRAM model check, which fails on the
+earlier RTL). The RTL is frozen again there, and r40 is the first run on it.

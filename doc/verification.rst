@@ -111,6 +111,15 @@ requests carry random values in the reserved bits of ``CONTROL``. Most runs end
 by reading every register back, each shadow field twice, because a read must
 not change a register.
 
+SRAM models. The bench's model of the 256 x 32 macro
+(``tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v``) reports ``$error`` at
+any rising clock edge where ``web0`` is low and ``csb0`` high. A real macro
+could write on such an enable when it comes from an asynchronous reset, so
+the level table and the maps could lose a word that they must keep. Sign-off
+uses the same model in the gate-level runs. Every bench run fails the check
+on the RTL before ``dfd8bf1`` (runs/r40_write_enable.rst). The 512 x 32 model has no such check, because the
+plane buffers need not keep their contents through a reset.
+
 ``pix_ready`` must be low during a core reset and in hold. In the workload and
 ring_reset runs, where ``pix_valid`` and ``pln_ready`` stay high, it must also
 be high in every cycle of a frame. ``pln_valid`` must be low during a core

@@ -89,7 +89,9 @@ puts "eco: $mode mode, $violations antenna violations, [dict size $over_ratio] g
 if {$violations > 0 && ![dict size $over_ratio]} {
     error "eco: no gate pin found in $out/antenna_${mode}_before.rpt"
 }
-set timing_met [expr {$setup >= $setup_margin && $hold >= $hold_margin && $violators == 0}]
+# Slack is in the timer's own unit (seconds) and the margins are in ns.
+set timing_met [expr {$setup >= [sta::time_ui_sta $setup_margin] && $hold >= [sta::time_ui_sta $hold_margin]
+    && $violators == 0}]
 
 if {$timing_met && ![dict size $over_ratio] && !$force} {
     puts "eco: $mode mode needs no change"
@@ -335,6 +337,11 @@ foreach name [dict keys $round] {
 }
 puts "eco: $changed cells added, resized or moved, [llength $round_nets] nets to route again: [join [dict keys $round] {, }]"
 elapsed "edits"
+if {![llength $round_nets]} {
+    puts "eco: the $mode round changed nothing"
+    keep_input
+    exit
+}
 
 # Routing with every other net held
 # The detailed router on the whole database also moves neighbours and the
