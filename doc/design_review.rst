@@ -6,8 +6,9 @@ finding below was worked through as a concrete case, and the plan was changed
 as the fix column says. A second set of cases (R1 to R5) was raised on the
 plan later and is handled the same way, R6 and R7 on the floorplan change
 that followed the first full pass, R8 to R15 on the routed block of r23
-before closure, and R16 to R24 on the plan changed for closure (outline,
-power grid, drawn trunk and weight table). The test or run named in the last
+before closure, R16 to R24 on the plan changed for closure (outline,
+power grid, drawn trunk and weight table), and R25 and R26 on two defects of
+release 1.4 (SRAM write enables, ECO margins). The test or run named in the last
 column covers the finding. Bench runs are those of ``tb/nagoya_bps_tb.sv``
 (doc/verification.rst), and scripts are the project's own.
 
@@ -333,7 +334,7 @@ column covers the finding. Bench runs are those of ``tb/nagoya_bps_tb.sv``
      - A round runs whenever setup is below 0.02 ns or hold below 0.05 ns,
        and the delay cells that follow repair take every hold endpoint left
        below the margin.
-     - The ECO stage's log and sign-off ``slack`` in r40
+     - The ECO stage's log and sign-off ``slack`` in r41
 
 Status at the chosen size
 -------------------------
@@ -346,8 +347,8 @@ not through the planes. The exact-pair check turns itself on again at 2 or
 3 candidates.
 
 The table below gives each finding's test or run on the routed block of
-r36 (runs/r36_spine_gap_run.rst), ``make signoff`` from a clean checkout
-of ``1a42231``, unless another run is named.
+r41 (runs/r41_release.rst), ``make signoff`` from a clean checkout
+of ``627e9ee``, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -368,9 +369,9 @@ of ``1a42231``, unless another run is named.
      - pass: seven macros, 60 um apart, 46.0% starting utilization
      - ``make check_floorplan``
    * - DR8, R16, R17
-     - pass: insertion delay 3.391 ns and skew 0.508 ns over every sink at
+     - pass: insertion delay 3.356 ns and skew 0.488 ns over every sink at
        the slow corner with aging and extracted parasitics, six stages, and
-       the worst clock pin at 0.471 ns, with the spine driven from its
+       the worst clock pin at 0.448 ns (0.471 ns in r36), with the spine driven from its
        middle by two clkinv_16 that the root feeds and lying on met4 and
        met5 from end to end (r34: 0.500 ns with the riser partly on met2;
        r32: 0.540 ns with one
@@ -378,10 +379,11 @@ of ``1a42231``, unless another run is named.
        two; r33: the latest sink at 3.519 ns with a clkbuf_16 stage added)
      - ``make clock_latency_routed``
    * - DR9
-     - no t9 or t10 path at one candidate; setup met by +0.697 ns
+     - no t9 or t10 path at one candidate; setup met by +0.549 ns
      - sign-off ``slack``
    * - DR10, R9
-     - **miss**: 190 of 3,817 trunk segments off met4 and met5; the
+     - **miss**: 200 of 3,904 trunk segments off met4 and met5 (190 of
+       3,817 in r36); the
        router's check is clean. The drawn trunk left 35 of 2,358 at its
        first detailed route in the flow's route stage (r29), which then
        failed in the trim's redraw. The trunk routed first and alone on
@@ -419,14 +421,14 @@ of ``1a42231``, unless another run is named.
        and grid are r28's, so r28's row, which said pass, was wrong.
      - r31, ``build/pdn/pdn.log``
    * - R8, R23
-     - pass: die 4.520 mm2 (goal at most 4.60 mm2), aspect 1.496, 46.0%
+     - pass: die 4.521 mm2 (goal at most 4.60 mm2), aspect 1.497, 46.0%
        starting utilization over the core (44.0% over the die)
      - sign-off ``goals``, ``make check_floorplan``
    * - R10, R18
-     - pass: 0.447% on VPWR and 0.431% on VGND, within the 1.0% share
+     - pass: 0.446% on VPWR and 0.43% on VGND, within the 1.0% share
      - sign-off ``ir``
    * - R11
-     - pass: 27,523 cells in the flat netlist; the bench's weight step
+     - pass: 27,494 cells in the flat netlist; the bench's weight step
        passes
      - synthesis, bench run ``ring``
    * - R12, R24
@@ -435,14 +437,13 @@ of ``1a42231``, unless another run is named.
        r34 it landed an antenna diode that the route stage had left out
      - r24, r28, r34
    * - R13
-     - r36 is ``make signoff`` from a clean checkout of the release commit
+     - r41 is ``make signoff`` from a clean checkout of the release commit
        that the README names, with SIGNOFF PASS
-     - r36
+     - r41
    * - R14
-     - pass: r31's, r32's and r34's records hold the worst setup path of
-       each mode and the worst hold path as sign-off printed them; r36's
-       record names its worst hold path
-     - r31, r32, r34, r36
+     - pass: r31's, r32's, r34's and r41's records hold the worst setup
+       path of each mode and the worst hold path as sign-off printed them
+     - r31, r32, r34, r41
    * - R15
      - open until the drawn trunk is in the flow
      -
@@ -453,6 +454,18 @@ of ``1a42231``, unless another run is named.
    * - R20, R21, R22
      - specification text corrected
      -
+   * - R25
+     - pass: every bench run passes on the RTL and on both netlists with
+       the model check; on the RTL before ``dfd8bf1`` every bench run
+       failed it
+     - sign-off ``bench`` and ``gatesim``; runs/r40_write_enable.rst
+   * - R26
+     - pass on this layout: the route stage left hold at +0.051 ns, the ECO
+       stage compared it with its 0.05 ns margin and made no change, and
+       sign-off's hold is +0.051 ns. A round that must add 72 delay cells
+       (margin raised to 0.10 ns on r40's database) left 30 router markers
+       on met1 and was dropped
+     - r41's ECO log and sign-off ``slack``; r40's probe
 
 DR8 and DR10 share a cause. The trunk's local tap and rib nets make short
 east-west hops between met5 gaps 13.6 um apart, and the detailed router

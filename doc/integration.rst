@@ -3,24 +3,22 @@ Nagoya-BPS integration notes
 
 ``nagoya_bps`` is a flat sky130hd hard block of about 27,500 cells and seven
 SRAM macros, built for 75 MHz at ss, 1.60 V, 100 C with the long-life aging
-grade. The die is 2,600.84 um by 1,738.08 um, and the core is 2,543.80 um by
+grade. The die is 2,601.30 um by 1,738.08 um, and the core is 2,544.26 um by
 1,700.00 um with its lower left corner at (28.52, 19.04). The formatter
 places the block three times, once per color. These notes give what the chip
 team needs to place, supply, clock and time it. Port behaviour is in
 doc/interface.rst.
 
 The block is **not signed off**, although sign-off passes, because one of
-the project's own checks fails (see Known misses). The release run is r36,
-``make signoff`` from a clean checkout of commit ``1a42231`` (release 1.4).
-Pins, outline, supply and scan chains are the same as in r28, the run of
-release 1.0, and the tables below that name r28 were measured there. Since
-then the routed block changed through SRAM read buffers, repair, driver
-sizes and, in r34 and r36, the top of the clock tree, where the spine is
-now driven from its middle and runs on met4 and met5 from end to end.
-r36's own figures are given where they are known. At ss its ``core_clk``
-arrivals run from 2.883 to 3.391 ns (skew 0.508 ns), against 2.495 to
-3.395 ns in r28. The mean arrival and the ff arrivals
-were not measured again.
+the project's own checks fails (see Known misses). The release run is r41,
+``make signoff`` from a clean checkout of commit ``627e9ee`` (release 1.5).
+Its netlist carries the RTL change of ``dfd8bf1`` (SRAM write enables), so
+the die is 0.46 um wider than in release 1.4. The pin table below is r41's.
+Supply and scan chains are placed as in r28, the run of release 1.0, and
+the tables below that name r28 were measured there. At ss r41's
+``core_clk`` arrivals run from 2.868 to 3.356 ns (skew 0.488 ns), against
+2.495 to 3.395 ns in r28. The mean arrival and the ff arrivals were not
+measured again.
 
 Hand-off views
 --------------
@@ -96,7 +94,7 @@ east edge facing the DRAM writer. Pin sizes are width by height in um.
    * - North
      - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - met2, 0.14 x 0.485
-     - x 509.38 to 544.48
+     - x 511.22 to 546.32
    * - West and east
      - ``VPWR``, ``VGND``
      - met5, 3.2 x 1.6
@@ -187,14 +185,14 @@ must meet these ends at the same heights.
 
    * - Figure
      - Value
-   * - Power on the workload, SRAMs included (r27 sign-off)
-     - 91.2 mW
-   * - Static IR drop inside the block, ``VPWR`` (r28 sign-off)
-     - 0.45 % (8.05 mV), at the SRAM ``u_plane0``
-   * - Static IR drop inside the block, ``VGND``
-     - 0.43 % (7.76 mV), same place
+   * - Power on the workload, SRAMs included (r41 sign-off)
+     - 91.1 mW
+   * - Static IR drop inside the block, ``VPWR`` (r41 sign-off)
+     - 0.45 % (8.03 mV)
+   * - Static IR drop inside the block, ``VGND`` (r41 sign-off)
+     - 0.43 % (7.74 mV)
    * - Drop left for the parent's grid, of 2.5 %
-     - 2.05 % (36.95 mV at 1.8 V) on ``VPWR``, 2.07 % (37.2 mV) on ``VGND``
+     - 2.05 % (36.97 mV at 1.8 V) on ``VPWR``, 2.07 % (37.26 mV) on ``VGND``
 
 The block's own share of the 2.5 % is at most 1.0 % in the specification,
 and the block uses less than half of it. The figures assume ideal supplies
@@ -274,7 +272,7 @@ to one period of the synchronizer's clock.
 Known misses
 ------------
 
-r36's sign-off gave SIGNOFF PASS. This miss of the project's own checks
+r41's sign-off gave SIGNOFF PASS. This miss of the project's own checks
 remains:
 
 .. list-table::
@@ -284,14 +282,14 @@ remains:
      - Figure
      - Effect on integration
    * - Clock trunk segments off met4 and met5 (``make clock_routes``)
-     - 190 of 3,817 (r36)
+     - 200 of 3,904 (r41)
      - The trunk rule is not met on those short hops. They are in the
        extracted parasitics, so the arrivals above include them.
 
-Sign-off's checks all passed, among them setup (+0.697 ns) and hold
-(+0.008 ns) over both modes and every corner, every transition and load
+Sign-off's checks all passed, among them setup (+0.549 ns) and hold
+(+0.051 ns) over both modes and every corner, every transition and load
 limit, routing, DRC, LVS, antennas and IR drop. The worst clock pin is at
-0.471 ns against the grade's 0.5 ns.
+0.448 ns against the grade's 0.5 ns.
 
 Estimates and open points
 -------------------------
@@ -313,8 +311,8 @@ These figures are estimates:
 * The model has one clock-to-output value, the late one, and uses it for
   hold too. Hold at the block's outputs therefore reads 0.26 to 0.72 ns
   better in the parent than it is (r26, on r23's views). Take hold at the
-  outputs from the block's sign-off, which meets hold with +0.008 ns or
-  more at every corner in r36.
+  outputs from the block's sign-off, which meets hold with +0.051 ns or
+  more at every corner in r41.
 
 These were not checked:
 
@@ -323,7 +321,7 @@ These were not checked:
 * The setup comparison of model and sign-off at each interface was
   repeated on r31's views (runs/r31_release_candidate.rst), with
   residuals of 0.11 ns or less, and r32's views read within 4 ps of r31's
-  (runs/r32_release.rst). Neither was repeated on r34's or r36's views. The hold
+  (runs/r32_release.rst). Neither was repeated on the views of r34 or later. The hold
   comparison was not made after r23, so the 0.26 to
   0.72 ns above are r23's.
 * The abstract has not been compared with the GDS by an LVS or DRC run of a

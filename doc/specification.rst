@@ -362,10 +362,10 @@ met2 and 60 um of the east half on met3, which add resistance in front of
 the spine drivers. The route stage now keeps the spine's met5 gap for the
 spine, turning another trunk net's met5 guide there into met4 with met5 in
 the next gap, and a spine pin's guide stack offers met1 to met3 only
-within one global routing cell of the pin. In r36 the riser and both halves
-lie on met4 and met5 from end to end, every sink is at 2.883 to 3.391 ns,
-and the worst clock pin is a matching buffer's input at 0.471 ns
-(runs/r36_spine_gap_run.rst).
+within one global routing cell of the pin. Since r36 the riser and both
+halves lie on met4 and met5 from end to end. In r41 every sink is at 2.868
+to 3.356 ns, and the worst clock pin is the east spine driver's input at
+0.448 ns (runs/r41_release.rst).
 
 The 308 clock gates of the RTL are cloned so that each copy drives at most
 six registers within 80 um, because an sdlclkp_4 keeps the 150 ps typical
@@ -384,7 +384,7 @@ The targets at the slow corner with aging are an insertion delay of at most
 The router does not keep the trunk on met4 and met5 by itself. Up to r23 it
 left 455 of 4,873 trunk segments on met1 to met3, mostly short hops between
 a buffer pin and the nearest trunk wire, even with the trunk routed alone
-(runs/r19_trunk_alone.rst), and r36 left 190 of 3,817. The detailed
+(runs/r19_trunk_alone.rst), and r41 left 200 of 3,904. The detailed
 router's search gives leaving the guides no cost, so guides do not hold
 the trunk, and only a closed layer does. Routed first and alone with met1
 to met3 closed to it by routing obstructions everywhere except windows of

@@ -424,6 +424,30 @@ reports after the stage, macros included, and utilization is over the core.
      - 16 (signal routes, beside the held trunk)
      - trunk pass: 1 of 3,568 segments off the rule, no violation; not in
        the release flow
+   * - r40
+     - RTL change of ``dfd8bf1`` (SRAM write enables, review finding R25)
+       and the ECO stage on its margins; ``make signoff`` from a clean
+       clone of ``e716f76``, then continued from the ECO stage at
+       ``627e9ee``
+     - ECO; stopped on DRT-0626 (margins in ns against slack in seconds),
+       then GDS, views, full sign-off
+     - 0 (+0.549)
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, in the continued run; its figures equal
+       r41's
+   * - r41
+     - release 1.5; ``make signoff`` from a clean clone of ``627e9ee``
+     - GDS, views, full sign-off
+     - 0 (+0.549)
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS; clock check passes (3.356 ns, skew 0.488 ns,
+       transition 0.448 ns); clock routes fail (200 segments); 6,175 s
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
@@ -440,11 +464,11 @@ r25_drawn_trunk.rst, r26_views_readback.rst, r27_outline.rst,
 r28_release.rst, r29_drawn_trunk_flow.rst, r30_spine_cut.rst,
 r31_release_candidate.rst, r32_release.rst, r33_spine_middle.rst,
 r34_spine_inverters.rst, r35_spine_gap.rst, r36_spine_gap_run.rst,
-r37_trunk_first.rst, r38_trunk_first_two_sessions.rst and
-r39_trunk_windows.rst. The
+r37_trunk_first.rst, r38_trunk_first_two_sessions.rst,
+r39_trunk_windows.rst, r40_write_enable.rst and r41_release.rst. The
 r10 figures are at global route, flush rows first.
 
-``runs/signoff.csv`` holds the main figures of r36. It is written by
+``runs/signoff.csv`` holds the main figures of r41. It is written by
 ``signoff run signoff/nagoya_bps.toml --record``, here through
 ``make signoff SIGNOFF_FLAGS=--record``, and sign-off's ``record`` check
 compares each later run with it.

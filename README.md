@@ -8,65 +8,66 @@ line deep to the formatter's DRAM writer. It is one flat block, `nagoya_bps`,
 in sky130hd with seven sky130 SRAM macros, at 75 MHz under the long-life
 grade (ss, 1.60 V, 100 C, 6% aging on cell delays).
 
-<img src="runs/r36_final.png" alt="Final layout of r36, met2 to met5" width="480">
+<img src="runs/r41_final.png" alt="Final layout of r41, met2 to met5" width="480">
 
-**Release 1.4 is commit `1a42231`. Sign-off gives SIGNOFF PASS, but the
+**Release 1.5 is commit `627e9ee`. Sign-off gives SIGNOFF PASS, but the
 block is not signed off**, because one of the project's own checks still
-fails. Its `make signoff` from a clean checkout is run r36
-(runs/r36_spine_gap_run.rst), in which the machine's `signoff` command
-passed all 28 checks that apply. The clock-route report finds 190 trunk
-segments off met4 and met5, and that miss stands in `signoff/pending` with
-the attempts made. Releases 1.0 (`64ee947`, r28), 1.1 (`52ff48b`, r31),
-1.2 (`f7fecc0`, r32) and 1.3 (`e5f8d8e`, r34) are superseded. The flow at
-the head of the repository is that of `1a42231`, less one unused file of
-drawing procedures. The release note is doc/release.rst.
+fails. Its `make signoff` from a clean checkout is run r41
+(runs/r41_release.rst), in which the machine's `signoff` command passed
+all 28 checks that apply. The clock-route report finds 200 trunk segments
+off met4 and met5, and that miss stands in `signoff/pending` with the
+attempts made. Releases 1.0 (`64ee947`, r28), 1.1 (`52ff48b`, r31), 1.2
+(`f7fecc0`, r32), 1.3 (`e5f8d8e`, r34) and 1.4 (`1a42231`, r36) are
+superseded. The release note is doc/release.rst.
 
 ## Targets and results
 
-Every figure is from r36, `make signoff` from a clean checkout of
-`1a42231` at 8 threads, at the slow corner with aging and extracted
+Every figure is from r41, `make signoff` from a clean checkout of
+`627e9ee` at 8 threads, at the slow corner with aging and extracted
 parasitics unless stated.
 
-| Target | Limit | Result (r36, `1a42231`) | Check |
+| Target | Limit | Result (r41, `627e9ee`) | Check |
 |---|---|---|---|
-| core_clk | 75 MHz (13.333 ns) | setup +0.697 ns, worst over both modes and three corners (SRAM paths are estimates, typical-only views) | sign-off `slack` |
-| Hold | 0.05 ns uncertainty | +0.008 ns, a scan input fed across the two spine halves, at the fast corner | sign-off `slack` |
-| Transition, load | 0.75 ns, Liberty limits | met: every pin within its limits (r31 had one SRAM address pin at 0.755 ns, r28 one SRAM output at 28.49 fF) | sign-off `electrical` |
-| Clock transition | 0.5 ns at ss; 150 ps at tt | met: 0.471 ns at worst, at a matching buffer's input, none over (0.500 ns at the east spine driver in r34); within 150 ps at tt | `make clock_latency_routed`; sign-off `clocks` |
+| core_clk | 75 MHz (13.333 ns) | setup +0.549 ns, worst over both modes and three corners, from `pix_sof` (SRAM paths are estimates, typical-only views) | sign-off `slack` |
+| Hold | 0.05 ns uncertainty, and the flow's 0.05 ns margin | +0.051 ns, a scan input fed by its chain neighbour across the two spine halves, at the fast corner in both modes | sign-off `slack` |
+| Transition, load | 0.75 ns, Liberty limits | met: every pin within its limits | sign-off `electrical` |
+| Clock transition | 0.5 ns at ss; 150 ps at tt | met: 0.448 ns at worst, at the east spine driver's input, none over; within 150 ps at tt | `make clock_latency_routed`; sign-off `clocks` |
 | Throughput | at least 1.98 pixels per cycle | 2.000 (bench workload run) | sign-off `goals` |
 | Latency, pixel to code pair | at most 11 cycles | 10 cycles on all 6,149 probed pairs | `make latency_probe` |
-| Size | about 35,000 cells, at most 70,000 | 27,523 in the flat netlist; 26,200 counted by sign-off | sign-off `size` |
+| Size | about 35,000 cells, at most 70,000 | 27,494 in the flat netlist; 26,150 counted by sign-off | sign-off `size` |
 | Starting utilization | 46% | 46.00% of the core | `make check_floorplan` |
-| Outline | 1.5:1 rectangle, die at most 4.60 mm2 | 2,600.84 x 1,738.08 um (1.496), 4.520 mm2 | sign-off `goals` |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.391 ns, skew 0.508 ns; at most six stages | `make clock_latency_routed` |
-| Static IR drop | 2.5% per rail (1.0% taken by the block) | 0.447% (8.05 mV) on VPWR, 0.431% on VGND | sign-off `ir` |
+| Outline | 1.5:1 rectangle, die at most 4.60 mm2 | 2,601.30 x 1,738.08 um (1.497), 4.521 mm2 | sign-off `goals` |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.356 ns, skew 0.488 ns; at most six stages | `make clock_latency_routed` |
+| Static IR drop | 2.5% per rail (1.0% taken by the block) | 0.45% (8.03 mV) on VPWR, 0.43% on VGND | sign-off `ir` |
 | Signal layers | met1 to met4 | met: no signal net above met4 | `make signal_layers` |
-| Clock trunk | met4 and met5, twice minimum width | **miss**: 190 of 3,817 trunk segments off met4 and met5 (220 in r34) | `make clock_routes` |
+| Clock trunk | met4 and met5, twice minimum width | **miss**: 200 of 3,904 trunk segments off met4 and met5 (190 of 3,817 in r36) | `make clock_routes` |
 | Routing, DRC, LVS, antenna | clean | 0 router violations; DRC and LVS clean (SRAMs as black boxes, density not checked); antenna clean | sign-off |
 | Reset check | no unknown control output after reset | no unknown control output | `make fourstate_check` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors are equivalent at the specified clocks (doc/verification.rst) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.7% and 99.0% | sign-off `coverage` |
 | Scan shift | every chain | 9 chains pass on the final netlist | `make scan_shift_final` |
 | Gate-level simulation | every bench run | 20 of 20 on the synthesized and the final netlist | sign-off `gatesim` |
-| Power | estimate | 91.3 mW (61.3 mW in the SRAMs, from the specification's macro powers) | sign-off `power` |
+| Power | estimate | 91.1 mW (61.3 mW in the SRAMs, from the specification's macro powers) | sign-off `power` |
 
 ## What is closed and what is open
 
-Closed since release 1.0: every sign-off check, and the clock transition.
-The spine is driven from its middle by two clkinv_16 spine drivers that
-the root feeds, so no trunk driver carries more than 0.40 pF (r34). Since
-release 1.3 the riser and both spine halves lie on met4 and met5 from end
-to end, because the spine's met5 gap is kept for the spine and a pin's
-guide stack offers the lower layers only beside the pin, and the worst
-clock pin is at 0.471 ns (r36). The ECO stage places a diode at a gate pin
-that the route stage's antenna repair left over its ratio (one in r34,
-none needed in r36). Also closed: the SRAM read-data load (the flow's SRAM
-view holds those pins to 60% of their limit, r30 and r31), the SRAM
-address-pin transition (the route trim may take a buffer to clkbuf_16,
-r32), the `record` check (`runs/signoff.csv` holds r36's figures), and the
-worst paths of each mode in the run records. Earlier releases closed the
-outline goal, the IR-drop share, the weight table at one candidate, hold
-margin, the hand-off views with an aged timing model and signal layers.
+New in release 1.5:
+
+- The write enable of the level table and of every map copy is high only
+  with its chip select for a host table request (`dfd8bf1`), so a core
+  reset at any moment leaves the tables as they were. The bench's SRAM
+  model flags a write enable without chip select
+  (runs/r40_write_enable.rst).
+- The ECO stage runs a round whenever setup is below 0.02 ns or hold below
+  0.05 ns, not only below zero. In r41 the route stage had already left
+  hold at +0.051 ns, so the stage made no change, and sign-off's hold is
+  +0.051 ns.
+
+Closed in earlier releases: every sign-off check, the clock transition,
+the riser and both spine halves on met4 and met5 (r36), the SRAM read-data
+load and address-pin transition, the `record` check, the outline goal, the
+IR-drop share, the weight table at one candidate, and the hand-off views
+with an aged timing model.
 
 Open, one own check in `signoff/pending`:
 
@@ -85,8 +86,11 @@ Open, one own check in `signoff/pending`:
   (runs/r39_trunk_windows.rst), so it stays on the branch `trunk-windows`.
   None of these is in the release flow.
 
-Hold is met by +0.008 ns, on a scan path across the two spine halves, and
-it rests on the extraction of this one route.
+Hold carries its margin by 1 ps, and it rests on the extraction of this one
+route. An ECO round that must add tens of delay cells does not yet land:
+with the margin raised to 0.10 ns on r40's database, 72 delay cells and 142
+nets left the held routing session with 30 markers on met1, and such a round is
+dropped (runs/r40_write_enable.rst).
 
 The power grid stage leaves 30 ties on VGND without a via (PDN-0110, 24
 from met4 to met5 and 6 from met1 to met4). The island macros' halo edges
@@ -142,8 +146,8 @@ placed database.
 then runs the project's own checks (`make layout_checks check_grade
 rtl_checks`) and `signoff run signoff/nagoya_bps.toml` into
 `build/signoff/full`. Every part runs even when an earlier one fails, and
-the target fails if any did. In r36 it took 8,789 s
-(runs/r36_spine_gap_run.rst), about 110 minutes of it in the route stage,
+the target fails if any did. In r41 it took 6,175 s
+(runs/r41_release.rst), about 71 minutes of it in the route stage,
 and it still fails while an own check fails. A release
 run passes `SIGNOFF_FLAGS=--record`, so that `runs/signoff.csv` takes its
 figures. The global router keeps a pointer to the last congestion report
@@ -152,11 +156,12 @@ string is freed (runs/r20_route_repeat.rst). In r35 such a name held a
 folder separator, the write failed (ODB-0269) and the route stage stopped
 (runs/r35_spine_gap.rst). The route stage therefore holds the names of its
 two full global routes for the whole session and names none in the
-incremental routes, and it runs inside `build/route`. r36 left no stray
+incremental routes, and it runs inside `build/route`. r41 left no stray
 file there.
 
 The ECO stage times the routed block at both corners in each mode and
-checks its antennas. With a timing miss it runs one round: repair,
+checks its antennas. When setup is below 0.02 ns, hold below 0.05 ns or a
+pin over its transition or load limit, it runs one round: repair,
 legalization of the new and resized cells alone, and routing of the changed
 nets in a session of its own in which every other net is held as special
 wiring (runs/r24_eco_forced_buffer.rst). A gate pin still over an antenna
