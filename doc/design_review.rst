@@ -371,12 +371,12 @@ of ``627e9ee``, unless another run is named.
    * - DR8, R16, R17
      - pass: insertion delay 3.356 ns and skew 0.488 ns over every sink at
        the slow corner with aging and extracted parasitics, six stages, and
-       the worst clock pin at 0.448 ns (0.471 ns in r36), with the spine driven from its
-       middle by two clkinv_16 that the root feeds and lying on met4 and
-       met5 from end to end (r34: 0.500 ns with the riser partly on met2;
-       r32: 0.540 ns with one
-       clkinv_16 on the whole spine; r30: 0.510 ns with the spine cut in
-       two; r33: the latest sink at 3.519 ns with a clkbuf_16 stage added)
+       the worst clock pin at 0.448 ns (0.471 ns in r36), with the spine
+       driven from its middle by two clkinv_16 that the root feeds and
+       lying on met4 and met5 from end to end (r34: 0.500 ns with the riser
+       partly on met2; r32: 0.540 ns with one clkinv_16 on the whole spine;
+       r30: 0.510 ns with the spine cut in two; r33: the latest sink at
+       3.519 ns with a clkbuf_16 stage added)
      - ``make clock_latency_routed``
    * - DR9
      - no t9 or t10 path at one candidate; setup met by +0.549 ns
