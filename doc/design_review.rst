@@ -390,10 +390,10 @@ of ``627e9ee``, unless another run is named.
        met4 and met5 left none (r38), but the main detailed route routed it
        again with every layer open (155), and that stage stopped in its
        trim. The trunk routed first with met1 to met3 closed outside 3 um
-       windows round its pins left 1 of 3,568 (r39), and the flow that
-       holds it through the signal routes is on the branch
-       ``trunk-windows``, not yet run to a routed database. None is in the
-       release flow.
+       windows round its pins left 1 of 3,568 (r39), but the flow that
+       holds it through the signal routes was not run to a routed database
+       and its scripts are not in this repository. None is in the release
+       flow.
      - ``make clock_routes``, sign-off ``routing``
    * - R1, R2, R4, R5
      - pass

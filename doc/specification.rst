@@ -396,8 +396,8 @@ may cross from one pin's window into another's. The signal nets must then
 be routed with the trunk's place held, which obstructions grown by the
 rule's extra spacing (0.3 um on met4, 1.6 um on met5) do, and the trunk
 nets whose cells the trim resizes must be routed again at the end with
-every other net held. That flow is on the branch ``trunk-windows`` and not
-in the release flow, because its first run had not finished
+every other net held. That flow is not in this repository, because its
+first run had not finished
 (runs/r39_trunk_windows.rst). Before it, routing the trunk first with
 met4 and met5 as its only layers left every segment on the rule, but the
 main detailed route routed much of it again with every layer open

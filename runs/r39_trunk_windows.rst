@@ -13,9 +13,10 @@ grown by the trunk rule's extra spacing (0.3 um on met4, 1.6 um on met5),
 while the trunk nets stay special (``flow/route_detail.tcl``). A third
 session puts the trunk wires back and routes again, with every other net
 held, the trunk nets whose cells the trim resized, those off the rule and
-those beside a router violation (``flow/route_finish.tcl``). The flow is on
-the branch ``trunk-windows`` (head ``f8cc2a3``) and not in the release
-flow, because this run had not finished when this record was written.
+those beside a router violation (``flow/route_finish.tcl``). The flow was
+on an experimental branch (head ``f8cc2a3``) that is not kept in this
+repository, and it is not in the release flow, because this run had not
+finished when this record was written.
 
 Probes
 ------

@@ -414,8 +414,9 @@ reports after the stage, macros included, and utilization is over the core.
    * - r39
      - trunk first with met1 to met3 closed outside 3 um pin windows, held
        by obstructions for the signal routes, resized cells' trunk nets
-       routed again last; ``make signoff`` in a clean clone of the branch
-       ``trunk-windows``, taken up again after each fix
+       routed again last; ``make signoff`` in a clean clone of an
+       experimental branch (head ``f8cc2a3``, not kept in this
+       repository), taken up again after each fix
      - route, last session's first signal pass (not finished)
      - 0 (global route)
      - 0

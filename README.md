@@ -83,8 +83,8 @@ Open, one own check in `signoff/pending`:
   its pins, which left 1 of 3,568 segments off the rule and no router
   violation, and holds the trunk's place with obstructions while the
   signal nets are routed. Its first run had not reached a routed database
-  (runs/r39_trunk_windows.rst), so it stays on the branch `trunk-windows`.
-  None of these is in the release flow.
+  (runs/r39_trunk_windows.rst), and its scripts are not in this
+  repository. None of these is in the release flow.
 
 Hold carries its margin by 1 ps, and it rests on the extraction of this one
 route. An ECO round that must add tens of delay cells does not yet land:
