@@ -24,6 +24,8 @@ SDC := constraints/grade.sdc constraints/$(TOP)_func.sdc constraints/$(TOP)_shif
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 GRADE_VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/grade/$(sram).lib $(BUILD)/grade/$(sram).lef)
+KIT_CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+CELL_LEF := $(BUILD)/grade/sky130_fd_sc_hd.lef
 
 GRADE := $(BUILD)/grade/clock_trunk_ndr.tcl
 NETLIST := $(BUILD)/synth/$(TOP).v
@@ -61,13 +63,13 @@ views: $(VIEWS)
 # settings. The stamp is rewritten only when that hash changes, so a stage
 # reruns when the content of an input changes, never for its date alone.
 $(BUILD)/grade/inputs.sha: FORCE
-	@$(STAMP) $@ flow/grade.tcl $(foreach sram,$(SRAMS),$(KIT_SRAM)/lib/$(sram)_TT_1p8V_25C.lib $(KIT_SRAM)/lef/$(sram).lef)
+	@$(STAMP) $@ flow/grade.tcl $(KIT_CELL_LEF) $(foreach sram,$(SRAMS),$(KIT_SRAM)/lib/$(sram)_TT_1p8V_25C.lib $(KIT_SRAM)/lef/$(sram).lef)
 
 $(BUILD)/synth/inputs.sha: $(GRADE) FORCE
 	@$(STAMP) $@ flow/synth.tcl $(RTL) $(GRADE_VIEWS) -- CANDIDATES=$(CANDIDATES)
 
 $(BUILD)/floorplan/inputs.sha: $(NETLIST) FORCE
-	@$(STAMP) $@ flow/floorplan.tcl flow/common.tcl $(SDC) $(NETLIST) $(GRADE_VIEWS)
+	@$(STAMP) $@ flow/floorplan.tcl flow/common.tcl $(SDC) $(NETLIST) $(GRADE_VIEWS) $(CELL_LEF)
 
 $(BUILD)/pdn/inputs.sha: $(FLOORPLAN) FORCE
 	@$(STAMP) $@ flow/pdn.tcl flow/common.tcl $(FLOORPLAN)
@@ -85,7 +87,7 @@ $(BUILD)/route/inputs.sha: $(CTS) FORCE
 	@$(STAMP) $@ flow/route.tcl flow/route_trim.tcl flow/trunk_route.tcl flow/corners.tcl flow/clock_nets.tcl flow/common.tcl $(SDC) $(CTS) $(GRADE_VIEWS)
 
 $(BUILD)/eco/inputs.sha: $(ROUTE) FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/eco_route.tcl flow/corners.tcl flow/common.tcl $(SDC) $(ROUTE) $(GRADE_VIEWS) -- ECO_FORCE_HOLD=$(ECO_FORCE_HOLD)
+	@$(STAMP) $@ flow/eco.tcl flow/eco_route.tcl flow/corners.tcl flow/common.tcl $(SDC) $(ROUTE) $(GRADE_VIEWS) $(CELL_LEF) -- ECO_FORCE_HOLD=$(ECO_FORCE_HOLD)
 
 $(BUILD)/final/inputs.sha: $(ECO) FORCE
 	@$(STAMP) $@ flow/final.tcl flow/common.tcl $(ECO) $(GRADE_VIEWS)
@@ -94,7 +96,7 @@ $(BUILD)/gds/inputs.sha: $(FINAL) FORCE
 	@$(STAMP) $@ flow/gds.py $(FINAL) $(GRADE_VIEWS)
 
 $(BUILD)/views/inputs.sha: $(FINAL) $(GDS) FORCE
-	@$(STAMP) $@ flow/views.tcl flow/common.tcl flow/grade.tcl flow/clock_nets.tcl scripts/clock_routes.tcl $(SDC) $(FINAL) $(GDS) $(GRADE_VIEWS)
+	@$(STAMP) $@ flow/views.tcl flow/common.tcl flow/grade.tcl flow/clock_nets.tcl scripts/clock_routes.tcl $(SDC) $(FINAL) $(GDS) $(GRADE_VIEWS) $(CELL_LEF)
 
 # Stages
 $(GRADE): $(BUILD)/grade/inputs.sha

@@ -14,7 +14,7 @@ proc elapsed {step} {
 }
 
 read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+read_lef $grade/sky130_fd_sc_hd.lef
 read_lef $kit/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef
 foreach sram $srams {
     read_lef $grade/$sram.lef

@@ -57,6 +57,52 @@ foreach macro $macros {
     puts "grade: $macro.lef, gate area on $inputs input pins"
 }
 
+# Cell LEF
+# The kit gives the antenna diode's pin a gate area as large as its
+# diffusion, although a diode has no gate. check_antennas and
+# repair_antennas would add it to the gates of every net that carries a
+# diode and so understate the net's ratio, and the run-time copy drops it.
+# An input pin of any other cell without a gate area would get 0.06, as the
+# SRAM inputs do.
+set lines {}
+set pin {}
+set antenna_cell 0
+set diodes 0
+set inputs 0
+foreach line [split [read_text $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef] "\n"] {
+    if {[regexp {^MACRO } $line]} {
+        set antenna_cell 0
+    } elseif {[regexp {^\s+CLASS CORE ANTENNACELL ;} $line]} {
+        set antenna_cell 1
+    } elseif {[regexp {^  PIN } $line]} {
+        set pin [list $line]
+        continue
+    } elseif {[llength $pin] && ![regexp {^  END } $line]} {
+        if {$antenna_cell && [regexp {^\s+ANTENNAGATEAREA } $line]} {
+            incr diodes
+        } else {
+            lappend pin $line
+        }
+        continue
+    } elseif {[llength $pin]} {
+        set text [join $pin "\n"]
+        if {!$antenna_cell && [string match "*DIRECTION INPUT ;*" $text] && [string match "*USE SIGNAL ;*" $text]
+                && ![string match "*ANTENNAGATEAREA*" $text]} {
+            set at [lsearch -regexp $pin {DIRECTION INPUT ;}]
+            set pin [linsert $pin [expr {$at + 1}] "    ANTENNAGATEAREA 0.06 ;"]
+            incr inputs
+        }
+        lappend lines {*}$pin
+        set pin {}
+    }
+    lappend lines $line
+}
+if {$diodes == 0} {
+    error "grade: no gate area found on an antenna cell in the cell LEF"
+}
+write_text $out/sky130_fd_sc_hd.lef [join $lines "\n"]
+puts "grade: sky130_fd_sc_hd.lef, gate area taken off $diodes antenna cell pins and given to $inputs input pins"
+
 # Clock trunk rule
 # Twice the minimum width and spacing of met4 and met5. The clock stage
 # assigns it to every net above the leaf buffers and limits those nets to

@@ -87,9 +87,9 @@ write_abstract_lef -bloat_occupied_layers $out/$top.lef
 # Antenna values
 # The abstract has none, so the parent's router would leave its nets into
 # the block unprotected. Each pin gets the gate and diffusion areas of the
-# cell pins on its net inside, from the cell LEF (drivers and diodes give
-# diffusion).
-set channel [open $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef]
+# cell pins on its net inside, from the grade's cell LEF (drivers and
+# diodes give diffusion, and a diode no gate area).
+set channel [open $grade/sky130_fd_sc_hd.lef]
 set areas {}
 foreach line [split [read $channel] "\n"] {
     if {[regexp {^MACRO (\S+)} $line -> macro]} {
