@@ -63,28 +63,93 @@ set violators [count_violators]
 puts [format "eco: %s mode, setup %s ns, hold %s ns, %d slew or capacitance violators" $mode \
     [sta::format_time $setup 3] [sta::format_time $hold 3] $violators]
 
-# Gate pins over an antenna ratio, as a dictionary of pin and net
-proc antenna_pins {report} {
+# Antenna limits that grow with diffusion, from the technology LEF, as a
+# flat list of diffusion and ratio points by layer and by the report's kind
+# of ratio
+proc antenna_limits {} {
+    global kit
+    set channel [open $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
+    set limits {}
+    set layer ""
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^LAYER (\S+)} $line -> layer]} {
+        } elseif {[regexp {ANTENNADIFF(SIDE)?AREARATIO PWL \( (.*) \) ;} $line -> side points]} {
+            dict set limits $layer [expr {$side eq "SIDE" ? "Side area" : "Gate area"}] \
+                [regexp -all -inline {[0-9.]+} $points]
+        }
+    }
+    close $channel
+    return $limits
+}
+
+# Least diffusion at which a limit reaches a ratio, or none beyond the last
+# point
+proc diffusion_for {points ratio} {
+    foreach {area limit} $points {
+        if {$limit >= $ratio} {
+            if {![info exists last_area] || $limit == $last_limit} {
+                return $area
+            }
+            return [expr {$last_area + ($ratio - $last_limit) * ($area - $last_area) / ($limit - $last_limit)}]
+        }
+        set last_area $area
+        set last_limit $limit
+    }
+    return ""
+}
+
+# Gate pins over an antenna ratio, as a dictionary of pin to its net and
+# the diodes that bring its worst ratio within 90% of the limit, or up to
+# the rule's last point (none where no diode can). The diodes already on
+# the net are in the report's limit, so the count is taken from the
+# diffusion that limit stands for.
+proc antenna_pins {report diode_area} {
+    set limits [antenna_limits]
     set found {}
     set net ""
     set pin ""
+    set layer ""
+    set ratio ""
     set channel [open $report]
     foreach line [split [read $channel] "\n"] {
         if {[regexp {^Net:\s+(\S+)} $line -> net]} {
             set pin ""
         } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} {
+        } elseif {[regexp {^\s+Partial area ratio:\s+([0-9.]+)} $line -> ratio]} {
         } elseif {[string match *VIOLATED* $line]} {
             if {$pin eq ""} {
                 error "eco: antenna violation without a pin on net $net in $report"
             }
-            dict set found $pin $net
+            if {![regexp {Required ratio:\s+([0-9.]+) \((Side area|Gate area)\)} $line -> limit kind]
+                || ![dict exists $limits $layer $kind]} {
+                error "eco: no diffusion rule for the violation of $pin on $layer in $report: $line"
+            }
+            set points [dict get $limits $layer $kind]
+            if {[diffusion_for $points $ratio] eq ""} {
+                puts "eco: $pin on $layer at a ratio of $ratio is beyond what diodes can protect"
+                set count 0
+            } else {
+                set needed [diffusion_for $points [expr {min($ratio / 0.9, [lindex $points end])}]]
+                set count [expr {max(1, int(ceil(($needed - [diffusion_for $points $limit]) / $diode_area)))}]
+            }
+            if {![dict exists $found $pin] || [lindex [dict get $found $pin] 1] < $count} {
+                dict set found $pin [list $net $count]
+            }
         }
     }
     close $channel
     return $found
 }
+
+# Diffusion of the kit's diode, from the grade's cell LEF
+set channel [open $grade/sky130_fd_sc_hd.lef]
+if {![regexp {MACRO sky130_fd_sc_hd__diode_2\n.*?ANTENNADIFFAREA ([0-9.]+) ;} [read $channel] -> diode_area]} {
+    error "eco: no diffusion area for the diode in $grade/sky130_fd_sc_hd.lef"
+}
+close $channel
 set violations [check_antennas -report_file $out/antenna_${mode}_before.rpt]
-set over_ratio [antenna_pins $out/antenna_${mode}_before.rpt]
+set over_ratio [antenna_pins $out/antenna_${mode}_before.rpt $diode_area]
 puts "eco: $mode mode, $violations antenna violations, [dict size $over_ratio] gate pins over a ratio"
 if {$violations > 0 && ![dict size $over_ratio]} {
     error "eco: no gate pin found in $out/antenna_${mode}_before.rpt"
@@ -227,14 +292,15 @@ if {$force} {
 }
 
 # Antenna diodes
-# The route stage's repair passes over a net that already has a diode
+# The route stage's repair passes over some nets that already have diodes
 # (GRT-0243), and r34 ended with one register input at a met2 side-area
-# ratio of 500 against 400. Each gate pin still over a ratio gets a diode
-# of its own on its cell's site, which legalization then moves beside it,
-# and its net is routed again in the round.
+# ratio of 500 against 400. Each gate pin still over a ratio gets the
+# diodes that it needs on its cell's site, which legalization then moves
+# beside it, and its net is routed again in the round.
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set diodes 0
-dict for {pin_name net_name} $over_ratio {
+dict for {pin_name entry} $over_ratio {
+    lassign $entry net_name count
     if {![regexp {^(.+)/([^/]+)$} $pin_name -> inst_name term_name]} {
         error "eco: antenna pin $pin_name has no instance"
     }
@@ -249,12 +315,23 @@ dict for {pin_name net_name} $over_ratio {
     if {$gate eq "NULL" || $net eq "NULL"} {
         error "eco: antenna pin $pin_name or net $net_name not found"
     }
-    set diode [odb::dbInst_create $block $diode_master eco_antenna_$diodes]
-    $diode setLocation {*}[$gate getLocation]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm DIODE] connect $net
-    puts "eco: diode eco_antenna_$diodes on $net_name for $pin_name"
-    incr diodes
+    # The held routing session stops on a trunk net's met5 guides (DRT-0155).
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        puts "eco: $pin_name on trunk net $net_name is left, since a round cannot route a trunk net"
+        continue
+    }
+    if {$count == 0} {
+        puts "eco: $pin_name on $net_name is left, since no diode count protects it"
+        continue
+    }
+    for {set added 0} {$added < $count} {incr added} {
+        set diode [odb::dbInst_create $block $diode_master eco_antenna_$diodes]
+        $diode setLocation {*}[$gate getLocation]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        incr diodes
+    }
+    puts "eco: $count diodes on $net_name for $pin_name"
 }
 
 # Legalization

@@ -114,8 +114,17 @@ elapsed "held nets"
 # Signal nets are routed on the signal layers, the clock nets on theirs.
 # The detailed router takes its top layer from the clock range, so a round
 # net that it takes to met5 is listed here, and flow/eco.tcl drops such a
-# round unless the net carries the trunk rule.
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# round unless the net carries the trunk rule. A round without a trunk net
+# keeps the clock range on the signal layers too, since with met5 in that
+# range the global router also gives signal nets met5 guides, which the
+# detailed router then refuses (DRT-0155).
+set trunk 0
+foreach name [dict keys $round] {
+    if {[[$block findNet $name] getNonDefaultRule] ne "NULL"} {
+        incr trunk
+    }
+}
+set_routing_layers -signal $signal_layers -clock [expr {$trunk ? $clock_layers : $signal_layers}]
 utl::teeStringBegin
 global_route -allow_congestion -verbose
 set log [utl::teeStringEnd]
