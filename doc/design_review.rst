@@ -7,8 +7,9 @@ as the fix column says. A second set of cases (R1 to R5) was raised on the
 plan later and is handled the same way, R6 and R7 on the floorplan change
 that followed the first full pass, R8 to R15 on the routed block of r23
 before closure, R16 to R24 on the plan changed for closure (outline,
-power grid, drawn trunk and weight table), and R25 and R26 on two defects of
-release 1.4 (SRAM write enables, ECO margins). The test or run named in the last
+power grid, drawn trunk and weight table), R25 and R26 on two defects of
+release 1.4 (SRAM write enables, ECO margins), and R27 on a defect of
+release 1.5 (antenna ratios). The test or run named in the last
 column covers the finding. Bench runs are those of ``tb/nagoya_bps_tb.sv``
 (doc/verification.rst), and scripts are the project's own.
 
@@ -335,6 +336,20 @@ column covers the finding. Bench runs are those of ``tb/nagoya_bps_tb.sv``
        and the delay cells that follow repair take every hold endpoint left
        below the margin.
      - The ECO stage's log and sign-off ``slack`` in r41
+   * - R27
+     - The GDS of release 1.5 had four nets over the antenna side-area
+       limit, up to 7,222 against 5,582 on met3, and the flow's and
+       sign-off's checks passed them. The kit's cell LEF gives the diode's
+       pin a gate area equal to its diffusion, and OpenROAD adds it to the
+       gates of every net that carries a diode, so a net with one scan
+       input and one diode was judged at about a quarter of its ratio.
+     - requirement
+     - The grade's copy of the cell LEF has no gate area on the diode, and
+       the floorplan reads it, so the repair and every later check use the
+       true ratio. The ECO stage places the diodes that a pin still over a
+       ratio needs, not one.
+     - check_antennas with the new LEF on release 1.5's layout, which
+       gives the four GDS ratios; sign-off ``antenna`` in r44
 
 Status at the chosen size
 -------------------------
@@ -347,8 +362,8 @@ not through the planes. The exact-pair check turns itself on again at 2 or
 3 candidates.
 
 The table below gives each finding's test or run on the routed block of
-r41 (runs/r41_release.rst), ``make signoff`` from a clean checkout
-of ``627e9ee``, unless another run is named.
+r44 (runs/r44_release.rst), ``make signoff`` from a clean checkout
+of ``21d4075``, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -369,9 +384,10 @@ of ``627e9ee``, unless another run is named.
      - pass: seven macros, 60 um apart, 46.0% starting utilization
      - ``make check_floorplan``
    * - DR8, R16, R17
-     - pass: insertion delay 3.356 ns and skew 0.488 ns over every sink at
-       the slow corner with aging and extracted parasitics, six stages, and
-       the worst clock pin at 0.448 ns (0.471 ns in r36), with the spine
+     - pass: insertion delay 3.392 ns and skew 0.549 ns over every sink at
+       the slow corner with aging and extracted parasitics, six stages
+       (3.356 ns and 0.488 ns in r41), and the worst clock pin at 0.448 ns
+       (0.471 ns in r36), with the spine
        driven from its middle by two clkinv_16 that the root feeds and
        lying on met4 and met5 from end to end (r34: 0.500 ns with the riser
        partly on met2; r32: 0.540 ns with one clkinv_16 on the whole spine;
@@ -379,11 +395,11 @@ of ``627e9ee``, unless another run is named.
        3.519 ns with a clkbuf_16 stage added)
      - ``make clock_latency_routed``
    * - DR9
-     - no t9 or t10 path at one candidate; setup met by +0.549 ns
+     - no t9 or t10 path at one candidate; setup met by +0.554 ns
      - sign-off ``slack``
    * - DR10, R9
-     - **miss**: 200 of 3,904 trunk segments off met4 and met5 (190 of
-       3,817 in r36); the
+     - **miss**: 200 of 3,919 trunk segments off met4 and met5 (200 of
+       3,904 in r41); the
        router's check is clean. The drawn trunk left 35 of 2,358 at its
        first detailed route in the flow's route stage (r29), which then
        failed in the trim's redraw. The trunk routed first and alone on
@@ -425,7 +441,7 @@ of ``627e9ee``, unless another run is named.
        starting utilization over the core (44.0% over the die)
      - sign-off ``goals``, ``make check_floorplan``
    * - R10, R18
-     - pass: 0.446% on VPWR and 0.43% on VGND, within the 1.0% share
+     - pass: 0.446% on VPWR and 0.430% on VGND, within the 1.0% share
      - sign-off ``ir``
    * - R11
      - pass: 27,494 cells in the flat netlist; the bench's weight step
@@ -433,17 +449,19 @@ of ``627e9ee``, unless another run is named.
      - synthesis, bench run ``ring``
    * - R12, R24
      - pass: r24 landed a forced hold buffer with every other net held;
-       in r28 the ECO stage took hold from -0.019 ns to +0.050 ns, and in
-       r34 it landed an antenna diode that the route stage had left out
-     - r24, r28, r34
+       in r28 the ECO stage took hold from -0.019 ns to +0.050 ns, in
+       r34 it landed an antenna diode that the route stage had left out,
+       and in r44 four delay cells took hold from +0.028 ns to +0.058 ns
+     - r24, r28, r34, r44
    * - R13
-     - r41 is ``make signoff`` from a clean checkout of the release commit
+     - r44 is ``make signoff`` from a clean checkout of the release commit
        that the README names, with SIGNOFF PASS
-     - r41
+     - r44
    * - R14
-     - pass: r31's, r32's, r34's and r41's records hold the worst setup
-       path of each mode and the worst hold path as sign-off printed them
-     - r31, r32, r34, r41
+     - pass: r31's, r32's, r34's, r41's and r44's records hold the worst
+       setup path of each mode and the worst hold path as sign-off printed
+       them
+     - r31, r32, r34, r41, r44
    * - R15
      - open until the drawn trunk is in the flow
      -
@@ -460,12 +478,21 @@ of ``627e9ee``, unless another run is named.
        failed it
      - sign-off ``bench`` and ``gatesim``; runs/r40_write_enable.rst
    * - R26
-     - pass on this layout: the route stage left hold at +0.051 ns, the ECO
-       stage compared it with its 0.05 ns margin and made no change, and
-       sign-off's hold is +0.051 ns. A round that must add 72 delay cells
-       (margin raised to 0.10 ns on r40's database) left 30 router markers
-       on met1 and was dropped
-     - r41's ECO log and sign-off ``slack``; r40's probe
+     - pass on this layout: the route stage left hold at +0.028 ns, the ECO
+       stage compared it with its 0.05 ns margin and ran a round of four
+       delay cells, and sign-off's hold is +0.058 ns (r41: +0.051 ns with
+       no round). A round that must add 72 delay cells (margin raised to
+       0.10 ns on r40's database) left 30 router markers on met1 and was
+       dropped
+     - r44's ECO log and sign-off ``slack``; r40's probe
+   * - R27
+     - pass: no net over an antenna ratio with the diode's gate area taken
+       out; on release 1.5's layout the same check finds 31 nets, among
+       them the four of the GDS at ratios within 0.7% of its figures. An
+       ECO round on that layout placed 507 diodes and left no pin over a
+       ratio but one router marker, and was dropped. Not measured here:
+       the GDS with the macros' own metal and gates
+     - sign-off ``antenna``; runs/r42_antenna_diodes.rst
 
 DR8 and DR10 share a cause. The trunk's local tap and rib nets make short
 east-west hops between met5 gaps 13.6 um apart, and the detailed router

@@ -10,14 +10,16 @@ team needs to place, supply, clock and time it. Port behaviour is in
 doc/interface.rst.
 
 The block is **not signed off**, although sign-off passes, because one of
-the project's own checks fails (see Known misses). The release run is r41,
-``make signoff`` from a clean checkout of commit ``627e9ee`` (release 1.5).
-Its netlist carries the RTL change of ``dfd8bf1`` (SRAM write enables), so
-the die is 0.46 um wider than in release 1.4. The pin table below is r41's.
+the project's own checks fails (see Known misses). The release run is r44,
+``make signoff`` from a clean checkout of commit ``21d4075`` (release 1.6).
+Its netlist, die and pins are those of release 1.5 (r41). The block was
+routed again with the new antenna view, so its diodes, wires and the route
+stage's clock buffer sizes differ, and the ECO stage added four hold
+cells. The pin table below is r41's, and r44's pins are the same.
 Supply and scan chains are placed as in r28, the run of release 1.0, and
-the tables below that name r28 were measured there. At ss r41's
-``core_clk`` arrivals run from 2.868 to 3.356 ns (skew 0.488 ns), against
-2.495 to 3.395 ns in r28. The mean arrival and the ff arrivals were not
+the tables below that name r28 were measured there. At ss r44's
+``core_clk`` arrivals run from 2.843 to 3.392 ns (skew 0.549 ns), against
+2.868 to 3.356 ns in r41 and 2.495 to 3.395 ns in r28. The mean arrival and the ff arrivals were not
 measured again.
 
 Hand-off views
@@ -185,11 +187,11 @@ must meet these ends at the same heights.
 
    * - Figure
      - Value
-   * - Power on the workload, SRAMs included (r41 sign-off)
+   * - Power on the workload, SRAMs included (r44 sign-off)
      - 91.1 mW
-   * - Static IR drop inside the block, ``VPWR`` (r41 sign-off)
+   * - Static IR drop inside the block, ``VPWR`` (r44 sign-off)
      - 0.45 % (8.03 mV)
-   * - Static IR drop inside the block, ``VGND`` (r41 sign-off)
+   * - Static IR drop inside the block, ``VGND`` (r44 sign-off)
      - 0.43 % (7.74 mV)
    * - Drop left for the parent's grid, of 2.5 %
      - 2.05 % (36.97 mV at 1.8 V) on ``VPWR``, 2.07 % (37.26 mV) on ``VGND``
@@ -272,7 +274,7 @@ to one period of the synchronizer's clock.
 Known misses
 ------------
 
-r41's sign-off gave SIGNOFF PASS. This miss of the project's own checks
+r44's sign-off gave SIGNOFF PASS. This miss of the project's own checks
 remains:
 
 .. list-table::
@@ -282,13 +284,14 @@ remains:
      - Figure
      - Effect on integration
    * - Clock trunk segments off met4 and met5 (``make clock_routes``)
-     - 200 of 3,904 (r41)
+     - 200 of 3,919 (r44)
      - The trunk rule is not met on those short hops. They are in the
        extracted parasitics, so the arrivals above include them.
 
-Sign-off's checks all passed, among them setup (+0.549 ns) and hold
-(+0.051 ns) over both modes and every corner, every transition and load
-limit, routing, DRC, LVS, antennas and IR drop. The worst clock pin is at
+Sign-off's checks all passed, among them setup (+0.554 ns) and hold
+(+0.058 ns) over both modes and every corner, every transition and load
+limit, routing, DRC, LVS, antennas and IR drop. Antennas are judged with
+the grade's cell LEF, in which the diode has no gate area. The worst clock pin is at
 0.448 ns against the grade's 0.5 ns.
 
 Estimates and open points
@@ -311,8 +314,8 @@ These figures are estimates:
 * The model has one clock-to-output value, the late one, and uses it for
   hold too. Hold at the block's outputs therefore reads 0.26 to 0.72 ns
   better in the parent than it is (r26, on r23's views). Take hold at the
-  outputs from the block's sign-off, which meets hold with +0.051 ns or
-  more at every corner in r41.
+  outputs from the block's sign-off, which meets hold with +0.058 ns or
+  more at every corner in r44.
 
 These were not checked:
 
@@ -327,6 +330,7 @@ These were not checked:
 * The abstract has not been compared with the GDS by an LVS or DRC run of a
   parent, and it gives no partial metal areas for the antenna rule (only
   the gate and diffusion areas on each pin, which r26 checked on r23's
-  abstract).
+  abstract). Since release 1.6 a diode inside adds diffusion to its pin
+  and no gate area.
 * The netlist carries no supply pins, so a parent LVS has to connect
   ``VPWR`` and ``VGND`` itself.

@@ -363,9 +363,9 @@ the spine drivers. The route stage now keeps the spine's met5 gap for the
 spine, turning another trunk net's met5 guide there into met4 with met5 in
 the next gap, and a spine pin's guide stack offers met1 to met3 only
 within one global routing cell of the pin. Since r36 the riser and both
-halves lie on met4 and met5 from end to end. In r41 every sink is at 2.868
-to 3.356 ns, and the worst clock pin is the east spine driver's input at
-0.448 ns (runs/r41_release.rst).
+halves lie on met4 and met5 from end to end. In r44 every sink is at 2.843
+to 3.392 ns, and the worst clock pin is a matching buffer's input at
+0.448 ns (runs/r44_release.rst).
 
 The 308 clock gates of the RTL are cloned so that each copy drives at most
 six registers within 80 um, because an sdlclkp_4 keeps the 150 ps typical
@@ -384,7 +384,7 @@ The targets at the slow corner with aging are an insertion delay of at most
 The router does not keep the trunk on met4 and met5 by itself. Up to r23 it
 left 455 of 4,873 trunk segments on met1 to met3, mostly short hops between
 a buffer pin and the nearest trunk wire, even with the trunk routed alone
-(runs/r19_trunk_alone.rst), and r41 left 200 of 3,904. The detailed
+(runs/r19_trunk_alone.rst), and r44 left 200 of 3,919. The detailed
 router's search gives leaving the guides no cost, so guides do not hold
 the trunk, and only a closed layer does. Routed first and alone with met1
 to met3 closed to it by routing obstructions everywhere except windows of
@@ -509,8 +509,9 @@ Long-life grade
 
 The grade is applied by one script (``flow/grade.tcl``) to the installed kit.
 It writes run-time copies of the SRAM Liberty without its 0.04 ns pin
-transition limit and of the SRAM LEF with antenna gate area, and defines the
-clock trunk rule. The same Liberty copy holds the SRAM read data pins to 60%
+transition limit, of the SRAM LEF with antenna gate area, and of the cell
+LEF without the gate area on the antenna diode's pin, and defines the clock
+trunk rule. The same Liberty copy holds the SRAM read data pins to 60%
 of their 27.56 fF load limit. That is a flow margin rather than part of the
 grade. A read net leaves the macro's pin side and turns along the edge
 channel, and in r28 one came out at 28.49 fF after repair had left it under
@@ -520,6 +521,17 @@ corner: a late cell derate of 1.05 x 1.06 = 1.113 on top of an early 0.95
 (1.10 x 1.06 and 0.90 on the typical-only SRAMs), net derates of 5% both
 ways, a maximum transition of 0.75 ns on data and 0.5 ns on clock paths, and
 clock uncertainty of 0.4 ns for setup and 0.05 ns for hold.
+
+The LEF copies carry the antenna values that the repair and the checks
+need. Every SRAM input pin gets an assumed gate area of 0.06 um2, since the
+kit's SRAM LEF has no antenna values at all. The kit's cell LEF gives the pin of ``sky130_fd_sc_hd__diode_2`` a
+gate area of 0.4347 um2, equal to its diffusion, although a diode has no
+gate. OpenROAD's antenna check and repair would add that area to the gates
+of every net that carries a diode, and a scan input (0.159 um2) with one
+diode would be judged at about a quarter of its side-area ratio. The copy
+keeps the diffusion and drops the gate area. It would also give 0.06 um2
+to any input pin of a cell without a gate area, but every input pin of the
+kit's cells has one.
 
 Test
 ----

@@ -449,6 +449,41 @@ reports after the stage, macros included, and utilization is over the core.
      - 0
      - SIGNOFF PASS; clock check passes (3.356 ns, skew 0.488 ns,
        transition 0.448 ns); clock routes fail (200 segments); 6,175 s
+   * - r42
+     - cell LEF of the grade without the diode's gate area
+       (``d14cef4``); ``make signoff`` from a clean clone, beside
+       ``make route`` from a clean clone of ``7059c3e``, whose route
+       database read with the new LEF has 31 nets over an antenna ratio
+     - GDS, views, full sign-off; ECO round of four hold cells
+     - 0 (+0.554)
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS; 3,810 diodes (2,656 in the ``7059c3e`` route); clock
+       check passes (3.392 ns, skew 0.549 ns); clock routes fail (200
+       segments); 128 min
+   * - r43
+     - ECO diode count (``21d4075``); r42's build folder copied, so make
+       ran the ECO stage on
+     - GDS, views, full sign-off
+     - 0 (+0.554)
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS; ECO database byte for byte r42's
+   * - r44
+     - release 1.6; ``make signoff`` from a clean clone of ``21d4075``
+     - GDS, views, full sign-off
+     - 0 (+0.554)
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS; final DEF byte for byte r42's; clock check passes
+       (3.392 ns, skew 0.549 ns, transition 0.448 ns); clock routes fail
+       (200 segments); 8,183 s
 
 In r05 and r06, slack is with the built tree and placement parasitics. From
 r07 on, slack is with extracted parasitics at the slow corner (hold at the
@@ -466,10 +501,11 @@ r28_release.rst, r29_drawn_trunk_flow.rst, r30_spine_cut.rst,
 r31_release_candidate.rst, r32_release.rst, r33_spine_middle.rst,
 r34_spine_inverters.rst, r35_spine_gap.rst, r36_spine_gap_run.rst,
 r37_trunk_first.rst, r38_trunk_first_two_sessions.rst,
-r39_trunk_windows.rst, r40_write_enable.rst and r41_release.rst. The
+r39_trunk_windows.rst, r40_write_enable.rst, r41_release.rst,
+r42_antenna_diodes.rst (r42 and r43) and r44_release.rst. The
 r10 figures are at global route, flush rows first.
 
-``runs/signoff.csv`` holds the main figures of r41. It is written by
+``runs/signoff.csv`` holds the main figures of r44. It is written by
 ``signoff run signoff/nagoya_bps.toml --record``, here through
 ``make signoff SIGNOFF_FLAGS=--record``, and sign-off's ``record`` check
 compares each later run with it.

@@ -8,40 +8,40 @@ line deep to the formatter's DRAM writer. It is one flat block, `nagoya_bps`,
 in sky130hd with seven sky130 SRAM macros, at 75 MHz under the long-life
 grade (ss, 1.60 V, 100 C, 6% aging on cell delays).
 
-<img src="runs/r41_final.png" alt="Final layout of r41, met2 to met5" width="480">
+<img src="runs/r44_final.png" alt="Final layout of r44, met2 to met5" width="480">
 
-**Release 1.5 is commit `627e9ee`. Sign-off gives SIGNOFF PASS, but the
+**Release 1.6 is commit `21d4075`. Sign-off gives SIGNOFF PASS, but the
 block is not signed off**, because one of the project's own checks still
-fails. Its `make signoff` from a clean checkout is run r41
-(runs/r41_release.rst), in which the machine's `signoff` command passed
+fails. Its `make signoff` from a clean checkout is run r44
+(runs/r44_release.rst), in which the machine's `signoff` command passed
 all 28 checks that apply. The clock-route report finds 200 trunk segments
 off met4 and met5, and that miss stands in `signoff/pending` with the
 attempts made. Releases 1.0 (`64ee947`, r28), 1.1 (`52ff48b`, r31), 1.2
-(`f7fecc0`, r32), 1.3 (`e5f8d8e`, r34) and 1.4 (`1a42231`, r36) are
-superseded. The release note is doc/release.rst.
+(`f7fecc0`, r32), 1.3 (`e5f8d8e`, r34), 1.4 (`1a42231`, r36) and 1.5
+(`627e9ee`, r41) are superseded. The release note is doc/release.rst.
 
 ## Targets and results
 
-Every figure is from r41, `make signoff` from a clean checkout of
-`627e9ee` at 8 threads, at the slow corner with aging and extracted
+Every figure is from r44, `make signoff` from a clean checkout of
+`21d4075` at 8 threads, at the slow corner with aging and extracted
 parasitics unless stated.
 
-| Target | Limit | Result (r41, `627e9ee`) | Check |
+| Target | Limit | Result (r44, `21d4075`) | Check |
 |---|---|---|---|
-| core_clk | 75 MHz (13.333 ns) | setup +0.549 ns, worst over both modes and three corners, from `pix_sof` (SRAM paths are estimates, typical-only views) | sign-off `slack` |
-| Hold | 0.05 ns uncertainty, and the flow's 0.05 ns margin | +0.051 ns, a scan input fed by its chain neighbour across the two spine halves, at the fast corner in both modes | sign-off `slack` |
+| core_clk | 75 MHz (13.333 ns) | setup +0.554 ns, worst over both modes and three corners, from `pix_sof` (SRAM paths are estimates, typical-only views) | sign-off `slack` |
+| Hold | 0.05 ns uncertainty, and the flow's 0.05 ns margin | +0.058 ns, a transposer register fed by a plane-buffer capture register, at the fast corner in both modes | sign-off `slack` |
 | Transition, load | 0.75 ns, Liberty limits | met: every pin within its limits | sign-off `electrical` |
-| Clock transition | 0.5 ns at ss; 150 ps at tt | met: 0.448 ns at worst, at the east spine driver's input, none over; within 150 ps at tt | `make clock_latency_routed`; sign-off `clocks` |
+| Clock transition | 0.5 ns at ss; 150 ps at tt | met: 0.448 ns at worst, at a matching buffer's input, none over; within 150 ps at tt | `make clock_latency_routed`; sign-off `clocks` |
 | Throughput | at least 1.98 pixels per cycle | 2.000 (bench workload run) | sign-off `goals` |
 | Latency, pixel to code pair | at most 11 cycles | 10 cycles on all 6,149 probed pairs | `make latency_probe` |
 | Size | about 35,000 cells, at most 70,000 | 27,494 in the flat netlist; 26,150 counted by sign-off | sign-off `size` |
 | Starting utilization | 46% | 46.00% of the core | `make check_floorplan` |
 | Outline | 1.5:1 rectangle, die at most 4.60 mm2 | 2,601.30 x 1,738.08 um (1.497), 4.521 mm2 | sign-off `goals` |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.356 ns, skew 0.488 ns; at most six stages | `make clock_latency_routed` |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | 3.392 ns, skew 0.549 ns; at most six stages | `make clock_latency_routed` |
 | Static IR drop | 2.5% per rail (1.0% taken by the block) | 0.45% (8.03 mV) on VPWR, 0.43% on VGND | sign-off `ir` |
 | Signal layers | met1 to met4 | met: no signal net above met4 | `make signal_layers` |
-| Clock trunk | met4 and met5, twice minimum width | **miss**: 200 of 3,904 trunk segments off met4 and met5 (190 of 3,817 in r36) | `make clock_routes` |
-| Routing, DRC, LVS, antenna | clean | 0 router violations; DRC and LVS clean (SRAMs as black boxes, density not checked); antenna clean | sign-off |
+| Clock trunk | met4 and met5, twice minimum width | **miss**: 200 of 3,919 trunk segments off met4 and met5 (200 of 3,904 in r41) | `make clock_routes` |
+| Routing, DRC, LVS, antenna | clean | 0 router violations; DRC and LVS clean (SRAMs as black boxes, density not checked); antenna clean, with no gate area on the diode in the grade's cell view (release 1.5 had four nets over on its GDS) | sign-off |
 | Reset check | no unknown control output after reset | no unknown control output | `make fourstate_check` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors are equivalent at the specified clocks (doc/verification.rst) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.7% and 99.0% | sign-off `coverage` |
@@ -51,19 +51,25 @@ parasitics unless stated.
 
 ## What is closed and what is open
 
-New in release 1.5:
+New in release 1.6:
 
-- The write enable of the level table and of every map copy is high only
-  with its chip select for a host table request (`dfd8bf1`), so a core
-  reset at any moment leaves the tables as they were. The bench's SRAM
-  model flags a write enable without chip select
-  (runs/r40_write_enable.rst).
-- The ECO stage runs a round whenever setup is below 0.02 ns or hold below
-  0.05 ns, not only below zero. In r41 the route stage had already left
-  hold at +0.051 ns, so the stage made no change, and sign-off's hold is
-  +0.051 ns.
+- The antenna check and repair no longer take the diode for a gate. The
+  kit's cell LEF gives the antenna diode's pin a gate area equal to its
+  diffusion, and OpenROAD counted it, so a net with one small gate and one
+  diode was judged at about a quarter of its ratio. Release 1.5 had four nets over
+  the limit on its GDS (up to 7,222 against 5,582) that no check saw. The
+  grade's cell LEF copy has no gate area on the diode (`d14cef4`), and
+  with it check_antennas gives the four GDS figures within 0.7% on release
+  1.5's layout. The route stage now places 3,810 diodes where it placed
+  2,656, and sign-off's antenna check passes on the new view
+  (runs/r42_antenna_diodes.rst).
+- The ECO stage gives a gate pin still over a ratio as many diodes as bring
+  it within 90% of its limit, not one (`21d4075`).
+- The ECO stage ran a hold round in the release run: four delay cells took
+  hold from +0.028 ns to +0.058 ns with no router marker.
 
-Closed in earlier releases: every sign-off check, the clock transition,
+Closed in release 1.5: the SRAM write enables (`dfd8bf1`) and the ECO
+margins. Closed in earlier releases: every sign-off check, the clock transition,
 the riser and both spine halves on met4 and met5 (r36), the SRAM read-data
 load and address-pin transition, the `record` check, the outline goal, the
 IR-drop share, the weight table at one candidate, and the hand-off views
@@ -86,11 +92,17 @@ Open, one own check in `signoff/pending`:
   (runs/r39_trunk_windows.rst), and its scripts are not in this
   repository. None of these is in the release flow.
 
-Hold carries its margin by 1 ps, and it rests on the extraction of this one
-route. An ECO round that must add tens of delay cells does not yet land:
-with the margin raised to 0.10 ns on r40's database, 72 delay cells and 142
-nets left the held routing session with 30 markers on met1, and such a round is
-dropped (runs/r40_write_enable.rst).
+Hold carries its margin by 8 ps after an ECO round of four delay cells,
+and it rests on the extraction of this one route. An ECO round that must
+add tens of delay cells does not yet land: with the margin raised to
+0.10 ns on r40's database, 72 delay cells and 142 nets left the held
+routing session with 30 markers on met1, and such a round is dropped
+(runs/r40_write_enable.rst). The ECO stage's diode count has run only on
+release 1.5's database read with the new cell view, where its round of 507
+diodes left no pin over a ratio but one router marker, and was dropped. A
+pin on a trunk net cannot be mended by an ECO round, and an SRAM input is
+judged with the grade's 0.06 um2 of gate area rather than the macro's own
+gates (runs/r42_antenna_diodes.rst).
 
 The power grid stage leaves 30 ties on VGND without a via (PDN-0110, 24
 from met4 to met5 and 6 from met1 to met4). The island macros' halo edges
@@ -146,8 +158,8 @@ placed database.
 then runs the project's own checks (`make layout_checks check_grade
 rtl_checks`) and `signoff run signoff/nagoya_bps.toml` into
 `build/signoff/full`. Every part runs even when an earlier one fails, and
-the target fails if any did. In r41 it took 6,175 s
-(runs/r41_release.rst), about 71 minutes of it in the route stage,
+the target fails if any did. In r44 it took 8,183 s
+(runs/r44_release.rst), about 99 minutes of it in the route stage,
 and it still fails while an own check fails. A release
 run passes `SIGNOFF_FLAGS=--record`, so that `runs/signoff.csv` takes its
 figures. The global router keeps a pointer to the last congestion report
@@ -156,7 +168,7 @@ string is freed (runs/r20_route_repeat.rst). In r35 such a name held a
 folder separator, the write failed (ODB-0269) and the route stage stopped
 (runs/r35_spine_gap.rst). The route stage therefore holds the names of its
 two full global routes for the whole session and names none in the
-incremental routes, and it runs inside `build/route`. r41 left no stray
+incremental routes, and it runs inside `build/route`. r44 left no stray
 file there.
 
 The ECO stage times the routed block at both corners in each mode and
@@ -165,8 +177,10 @@ pin over its transition or load limit, it runs one round: repair,
 legalization of the new and resized cells alone, and routing of the changed
 nets in a session of its own in which every other net is held as special
 wiring (runs/r24_eco_forced_buffer.rst). A gate pin still over an antenna
-ratio gets a diode beside it in the same round, since the route stage's
-repair passes over a net that already has one (r34).
+ratio gets the diodes that bring it within 90% of its limit in the same
+round, since the route stage's repair passes over some nets that already
+have one (r34). A pin on a trunk net, or one that no count of diodes can
+protect, is named and left.
 A round that leaves a router marker, an open net or an antenna violation is
 dropped. `make eco ECO_FORCE_HOLD=1` forces a round with one hold buffer,
 to show a round landing; it is never used for the release.
